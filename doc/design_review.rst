@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each
+finding below is given with the case that fails, the fix now in the
+specification, and the test or run that covers it. DR-13 to DR-16 came from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Header k's results are on the result bus at its deadline, but header
+       k+1's deadline rewrites the bus 32 cycles later while k is still being
+       edited and has not left.
+     - high
+     - The modifier captures the bus into a result buffer of two entries,
+       selected by the packet number's low bit. An entry lives from cycle 143
+       to the end of its edit (about 186), and the next header of the same
+       parity comes at least 50 cycles later even at N = 5.
+     - Bench run ``workload``: every header's inserted results and
+       ``out_meta`` are checked against the reference model at full rate.
+   * - DR-02
+     - A type field costs three cycles through the flopped parse-graph
+       memory. Two VLAN tags, IPv6 and TCP need 27 cycles against a budget of
+       24.
+     - high
+     - Each state carries its own transition rules. A type field comes first
+       in its state, the next state is fetched while the rest of the state's
+       fields go out, and the next state starts at step
+       ``max(t_last + 1, t_resolve + 3)``.
+     - Bench case with two VLAN tags, IPv6 and TCP: no ``PARSE_CUT`` and all
+       fields present. An assertion in the extractor bounds the walk to 24
+       steps.
+   * - DR-03
+     - One flow at full rate: the lock is held about 34 cycles from grant to
+       release, each packet waits 2 cycles longer than the last, and about
+       the 18th packet reaches its deadline with its update lost.
+     - medium
+     - ``UWRITE`` hands the written entry and the lock straight to the oldest
+       waiting reader. The specification gives firmware a hold budget of
+       ``floor(128/N) - 8`` cycles from grant to release.
+     - Bench case ``single flow``: every packet of one flow at full rate, no
+       timeout flag, every update present in the final entry.
+   * - DR-04
+     - An incremental update of UDP checksum 0x0000 after a NAT rewrite gives
+       a non-zero checksum, and the receiver drops the datagram.
+     - low
+     - A UDP checksum of 0x0000 is left unchanged, and a computed 0x0000 is
+       sent as 0xFFFF.
+     - Bench cases for both rules.
+   * - DR-05
+     - A core that waits for a lock reaches its deadline, and its queued
+       request is granted later to its next packet, which never unlocks.
+       Stale responses can also land in the next packet.
+     - high
+     - At the deadline the pipeline is squashed, the held lock released and
+       a waiting request cancelled. Every request and response carries the
+       packet number, and a core drops a response for an older packet.
+     - Lock-protocol message model with a deadline during a wait
+       (``make model``). Bench case ``lock wait across a deadline``.
+   * - DR-06
+     - A ring read that has reached the clk side is cut when ``rst_n`` falls,
+       and nothing answers the ring node, which waits for ever.
+     - high
+     - While the ring side sees the clk domain in reset, the ring node
+       answers every command for this engine with an error, the outstanding
+       one included.
+     - Bench runs with a ring read across the assertion of ``rst_n`` and one
+       in the first ring_clk cycle after its release.
+   * - DR-07
+     - Five cores with their memories stacked in one column do not fit the
+       block's height, and slots of ``ceil(128/5)`` cycles miss the
+       throughput.
+     - medium
+     - Slot lengths are ``floor`` or ``ceil(128/N)`` and add up to 128. Every
+       shared-memory access is at a fixed offset that falls in the same slot
+       position for every N. Cores sit in two columns.
+     - Own simulation at N = 2 and N = 5 (``tests/num_cores``): latency of
+       192 cycles and one header per slot.
+   * - DR-08
+     - A looping parse graph or edit program keeps its unit busy past the
+       next header's start.
+     - medium
+     - The walk is cut after 24 steps and the edit program after 24 fetches.
+       A cut edit leaves the header unedited. Both are flagged.
+     - Bench cases with a looping parse graph and a looping edit program,
+       each followed by a normal header that must come out right.
+   * - DR-09
+     - Repaired only to A0's 150 ps and 5 ps, A0 leaves more than 2,500
+       instances for the B0 hold and slew ECO.
+     - high
+     - The A0 flow repairs slew to 100 ps and hold to a 10 ps margin where
+       that costs no setup, while A0's constraints keep A0's targets.
+     - Count of nets over 100 ps and hold endpoints under 10 ps at SS and FF
+       on the first routed database (not yet run).
+   * - DR-10
+     - Bank nodes in the 10 um channel send every core's buses past the lower
+       bank row: 1,080 wires against about 1,027 tracks.
+     - medium
+     - Bank nodes sit at the centre's edges, inner bank columns face the
+       centre, and each bank's buses cross the inner column at that bank's
+       own height.
+     - Congestion map of the first global route over the flow-table columns
+       (not yet run).
+   * - DR-11
+     - The flop count and cell area were low, and the centre started at 61%
+       before repair growth.
+     - medium
+     - Estimates, outline and region widths were recomputed from about
+       22,000 scan flops and 14,600 um2 of cells.
+     - First synthesis: flops and area reported against these figures.
+   * - DR-12
+     - The cycle budget assumed 70 ps of flop overhead, but an LVT scan flop
+       at SS costs about 100 ps, so the planned offset loop misses.
+     - medium
+     - The budget is 660 ps of logic. The offset loop selects a byte first
+       and a bit second, and only the low eight bits of a length reach the
+       adder. SLVT is allowed there within the 35% cap.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty,
+       with the offset loop's path reported.
+   * - DR-13
+     - A core stopped at its deadline leaves an older packet's results in its
+       result registers, and the modifier edits them into the header with
+       correct checksums.
+     - high
+     - The core clears its results when it takes a packet. A header whose
+       core timed out or faulted is sent unedited with ``EDIT_SKIP``, and the
+       software bits of ``out_meta`` are zero.
+     - Bench cases for a core timeout and an illegal instruction.
+   * - DR-14
+     - A truncated header is parsed with bytes left in the window by an older
+       header, and its fields can update the wrong flow.
+     - high
+     - The extractor gets the header's length and ends the walk at the first
+       field beyond it (``PARSE_SHORT``). ``PKT_STATUS`` and ``FIELD_VALID``
+       tell the program before it starts.
+     - Bench case with a truncated IPv4/TCP header behind a full one in the
+       same window.
+   * - DR-15
+     - A clk reset shorter than one ring_clk period is missed by the ring
+       side of the bridge, which then waits for ever for an acknowledge.
+     - high
+     - The clk side holds a reset request until the ring side acknowledges it
+       and stays in reset until then. A ring reset is passed the same way.
+     - Bench run with a short ``rst_n`` pulse while a ring command is
+       outstanding.
+   * - DR-16
+     - A clk reset in the middle of a header leaves the dispatcher's and the
+       packet buffer's streams out of step with the engine.
+     - medium
+     - The specification states that this engine's clk reset also resets
+       the neighbours' stream state for it, and both restart at a first
+       beat.
+     - Bench run with ``rst_n`` asserted mid-header, with neighbour models
+       that follow this rule.

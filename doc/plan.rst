@@ -1,0 +1,249 @@
+Awning-HPE design plan
+======================
+
+The header processing engine takes one packet header at a time from the
+dispatcher, extracts its fields into one of ``NUM_CORES`` small RV32I cores,
+lets the core read and update per-flow state, and then edits the header and
+sends it on, exactly 192 cycles after its first beat came in. Thirty-two
+engines serve an 800 GbE SmartNIC. The engine is one hardened level, ``hpe``,
+in ASAP7 at 1.2 GHz (833 ps). What is seen at the ports and registers is
+specified in the interface specification; this note gives the structure,
+the schedule behind it, the physical plan and the derivation of the main
+sizes and margins.
+
+Units
+-----
+
+Data moves from west to east: ingress, extractor, cores, modifier, egress.
+The flow table sits in two pairs of macro columns on either side of the
+cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Storage
+   * - ``hpe_ingress``
+     - AXI4-Stream receive on the slot grid, header length and flags, beat
+       writes to the extractor window and the delay buffer
+     - input registers
+   * - ``hpe_slot_timer``
+     - frame counter, slot starts, the fixed event offsets of every header in
+       flight, drained status
+     - eight age counters
+   * - ``hpe_delay_buffer``
+     - 16 header slots of four beats, read at a fixed slot position
+     - 64x256 SRAM
+   * - ``hpe_extractor``
+     - parse-graph walk, one field of 1 to 32 bits per step, writes into a
+       core's register file
+     - two 1024-bit windows, 128x64 SRAM
+   * - ``hpe_core`` (N)
+     - RV32I pipeline, register file with a field write port, MMIO, squash at
+       the deadline
+     - 256x32 imem, 256x32 dmem
+   * - ``hpe_flow_table``
+     - N x 8 crossbar, eight bank nodes with per-entry locks and lock hand-off
+     - eight 256x128 SRAMs
+   * - ``hpe_modifier``
+     - result buffer, edit windows, edit program, incremental IPv4 and L4
+       checksums, egress registers
+     - two 1024-bit windows, 128x64 SRAM
+   * - ``hpe_ring_node``, ``hpe_ring_bridge``, ``hpe_config``
+     - ring protocol on ring_clk, handshake crossing with reset hand-shake,
+       configuration registers and memory access
+     -
+   * - wrappers
+     - ``hpe_sram_*``, ``hpe_clock_gate``, ``hpe_sync``, ``hpe_reset_sync``
+     -
+
+Schedule
+--------
+
+The frame of 128 cycles holds N slots of ``floor`` or ``ceil(128/N)`` cycles,
+so N consecutive slots always take exactly 128 cycles. A header starts only
+on a slot's first cycle and goes to core ``k mod N``, so a core's next packet
+arrives at least 128 cycles after its last one. Every event of a header is at
+a fixed offset from its first beat (offset 0), the same for every N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Event
+     - Unit
+   * - 0 to 7
+     - acceptance window, up to four beats
+     - ingress
+   * - 2 to 9
+     - beat writes to the window and the delay buffer
+     - ingress
+   * - 7 to 30
+     - parse-graph fetches
+     - extractor
+   * - 9
+     - header record (length, beats, flags, ``in_meta``)
+     - ingress
+   * - 10 to 33
+     - extraction steps 0 to 23
+     - extractor
+   * - 13 to 36
+     - fields at the core's port, in the register file a cycle later
+     - top, core
+   * - 14
+     - the core takes the packet (f)
+     - core
+   * - 38
+     - program start
+     - core
+   * - 141
+     - deadline f + 127: squash, lock release, results out
+     - core
+   * - 143
+     - results in the modifier's result buffer
+     - modifier
+   * - 144 to 147
+     - delay-buffer row reads
+     - delay buffer
+   * - 148 to 151
+     - beats written into the edit window
+     - modifier
+   * - 149 to 172
+     - edit-program fetches, executed 152 to 175
+     - modifier
+   * - 176 to 190
+     - patches and checksums applied
+     - modifier
+   * - 192 to 195
+     - output beats
+     - modifier
+
+Shared memories are free of conflicts by this schedule:
+
+* Delay buffer: writes reach the macro at slot positions 3 to 10, and the
+  reads at offset 144 fall at slot position 16 to 19 for every N (144 is
+  128 + 16, and N slots take 128 cycles). The shortest slot (25 cycles at
+  N = 5) leaves room for both.
+* Parse graph and edit program: each header uses exactly 24 fetch cycles, and
+  the next header is at least 25 cycles later.
+* Extractor windows (two, by packet parity): a window is written at 2 to 9
+  and read until 33, and the next header of the same parity comes at least
+  50 cycles later.
+* Result buffer (two entries) lives from 143 to about 190, and edit windows
+  (two) from 148 to 195; the next header of the same parity is at least 50
+  cycles later, so its results arrive at 193 or later and its beats at 198
+  or later.
+* Core register file: fields of header k are written from offset 14, and the
+  previous packet of that core was squashed at its deadline, at most at
+  offset 13 of header k.
+
+Throughput is one header per slot: 32 cycles at N = 4, or 37.5 Mpps, and
+32 engines give 1.2 Gpps, above the 1.19 Gpps of 800 GbE at 64-byte frames
+with preamble and gap.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+   * - delay buffer
+     - fakeram7_64x256
+     - 1
+     - 33.25 x 46.80
+   * - parse graph, edit program
+     - fakeram7_128x64
+     - 2
+     - 16.72 x 21.60
+   * - imem, dmem
+     - fakeram7_256x32
+     - 2N
+     - 8.36 x 42.00
+   * - flow-table banks
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.00
+
+That is 11 + 2N macros, 19 at N = 4, with 16,324 um2 of macro area. Each
+macro has one port and only a typical timing view (218 ps clock to data,
+50 ps setup and hold), so timing derates it by 10%. Every macro input comes
+from a flip-flop in its wrapper and every output is captured in one, so a
+request in cycle t gives data in cycle t+3. The ring reads and writes memory
+contents only while the engine is stopped and drained. The simulation models
+of the 64x256 and 128x64 macros are the project's own (``macros/``).
+
+Clocks, resets and modes
+------------------------
+
+* ``clk`` (833 ps) drives everything but the ring node. ``ring_clk`` (10 ns)
+  is asynchronous to it. The only crossing is the ring bridge: a four-phase
+  handshake through two-flop synchronizers with the payload held stable,
+  plus a reset request held in each domain until the other acknowledges it.
+* ``rst_n`` and ``ring_rst_n`` are synchronized in their own domains and used
+  as synchronous resets, re-registered once in each unit. ASAP7 has no scan
+  flop with an asynchronous reset. Only control state is reset.
+* Modes: ``func``, and ``shift`` with ``scan_en`` = 1 and both clocks at
+  10 ns. Eight chains: chain 7 holds the ring_clk flops, chains 0 to 6 the
+  clk flops, so no chain mixes clocks and no lockup latch is needed. No chain
+  ends on a synchronizer's first stage.
+* Clock gates: ``hpe_clock_gate`` instances on the extractor and modifier
+  windows and on each idle core's pipeline, plus gates inferred by synthesis
+  on register enables. Their test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 1.3:1 rectangle, longer east to west, sized so that
+standard cells, taps and macros fill 60% of the core. With the estimate of
+14,600 um2 of cells and 16,324 um2 of macros the core is about 259 by
+199 um. The outline is fixed at RTL freeze from the frozen netlist.
+
+* West region: ingress registers at the west pins, extractor windows and
+  shifter, the parse-graph SRAM, and the delay buffer in the south-west
+  corner with its pins facing east.
+* Flow-table column pairs, one each side of the centre: two columns of two
+  stacked banks, flush with the north edge, leaving a strip of about 30 um
+  along the south. The inner column faces the centre; the outer column faces
+  a channel of about 10 um between the columns that holds only wires,
+  buffers and pin-side hold cells. Macros stay in R0 or MY so that their M4
+  pins stay on a vertical edge.
+* Centre: bank nodes along both edges, the cores in two columns with each
+  core's imem and dmem stacked on its inner side, pins facing the core.
+* East region: result buffer, modifier, edit-program SRAM and egress
+  registers at the east pins.
+* South strip: ring node and bridge near the ring pins, the clock entry, scan
+  ports and the header read path's wire stages.
+* Power: M1 and M2 rails, M5 and M6 straps, M7 straps as the block's supply
+  pins under the top's M8 grid. Signals use M2 to M7.
+
+Timing budget
+-------------
+
+Usable logic per cycle at SS is about 833 - 25 (setup uncertainty) - 48
+(5% derate) - 100 (LVT scan flop clock to output and setup) = 660 ps. The
+known long paths and their answers in the RTL:
+
+* Extractor offset loop: base, 1024-bit shifter (byte first, then bit),
+  length value, ``base + (value[7:0] << shift) + add``, in one cycle. A type
+  entry's rule compare and the next fetch address share that cycle.
+* Crossbar: a register at each end of every wire that crosses a macro
+  column.
+* Header paths: a register stage in the centre of the delay-buffer read path
+  and two stages on the field path from the west region to the cores.
+* Core: branch resolution into the imem address.
+
+Setup closes at SS with 5% OCV and 25 ps uncertainty, hold at SS and FF with
+5 ps (A0) or 10 ps (B0). SLVT is held under 35% of cells, with flops and
+clock buffers in LVT.
+
+Sizing parameter
+----------------
+
+``NUM_CORES`` (2 to 5) sets the crossbar width, the slot lengths and the
+macro count. It is set once, after the first synthesis, to the value whose
+cell count comes nearest 80,000.

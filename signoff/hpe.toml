@@ -1,0 +1,39 @@
+include = "signoff/hpe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hpe/synth/hpe.v"
+def = "build/hpe/final/hpe.def"
+gds = "build/hpe/final/hpe.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpe_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
