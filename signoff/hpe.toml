@@ -27,9 +27,11 @@ model = ["macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
 
 # SCAN
 [[inserted]]
