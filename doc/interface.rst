@@ -327,22 +327,35 @@ with ``done`` as well.
 Lock rules:
 
 * A core holds at most one lock. ``LREAD`` by a core that holds a lock on
-  another entry is refused: ``done`` and ``error`` are set and nothing is read.
+  another entry is refused: ``done`` and ``error`` are set, nothing is read,
+  and the core keeps its lock. ``LREAD`` of the entry that the core already
+  holds is granted again.
 * ``LREAD`` of a free entry takes the lock and reads it. ``LREAD`` of an
   entry locked by another core waits at the bank. Waiting requests for one
   entry are granted oldest packet first, by packet number modulo 256.
 * ``UWRITE`` writes the entry and, if the core holds its lock, passes the lock
-  and the written entry straight to the oldest waiting reader.
-  ``UNLOCK`` and the deadline release pass the lock and a fresh read of the
-  entry in the same way.
-* ``READ`` and ``WRITE`` never wait and ignore locks.
-* Requests that reach one bank in the same cycle are served oldest packet
-  first. Requests to different banks proceed in parallel.
+  and the written entry straight to the oldest waiting reader. ``UNLOCK``
+  and the deadline release pass the lock and a fresh read of the entry in the
+  same way. ``UWRITE`` of an entry that the core does not hold is a plain
+  write, and ``UNLOCK`` of one does nothing; neither is an error.
+* ``READ`` and ``WRITE`` never wait and ignore locks, so an entry that several
+  packets update must be updated only under its lock.
+* A bank node serves requests and releases in the order in which they reach
+  it, and those that arrive in the same cycle oldest packet first. A core's
+  deadline release is therefore served after that core's earlier requests.
+  Requests to different banks proceed in parallel.
 * The order of two packets' updates to one entry is the order in which their
   ``LREAD`` requests took the lock.
 * At the deadline the core's lock is released and its waiting request is
-  cancelled. Every request and response carries the packet number; a response
-  for an earlier packet is dropped by the core.
+  cancelled; a cancelled request gets no response. Every request and response
+  carries the packet number, and a response for an earlier packet is dropped
+  by the core.
+* Operations 5 to 7 answer with ``error`` and access nothing.
+* ``FT_STATUS.lock`` shows whether the core holds a lock after the last
+  response.
+
+The lock protocol, its two models and what they leave out are described in
+the lock-protocol note.
 
 Firmware budget: one flow at full rate sends a packet every slot, so a program
 must release its lock within ``floor(128/N) - 8`` cycles of the grant (24 at
