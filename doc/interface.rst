@@ -491,6 +491,9 @@ domain and its release takes effect within three cycles of that clock.
   it: a header cut by the reset is abandoned on both sides, and both restart
   at a first beat.
 * A reset of ``ring_clk`` alone clears the ring node. Traffic continues.
+  While the node is in reset it takes no command and forwards every flit
+  unchanged, so a command for it returns to its sender, which sends it
+  again.
 * While the ring side sees the ``clk`` domain in reset, the node answers every
   command for this engine with ``err``, including one that was outstanding
   when the reset began. A ``clk`` reset of any length is seen: the ``clk``

@@ -60,9 +60,11 @@ module hpe_ring_node (
   logic        send;
   logic        passes;
 
-  assign take   = ring_in_valid && !in_resp && in_node == ring_node_id && state == IDLE;
+  // A node in reset takes nothing and forwards every flit, so a command for it
+  // returns to its sender, which sends it again.
+  assign take   = !ring_rst_q && ring_in_valid && !in_resp && in_node == ring_node_id && state == IDLE;
   assign passes = ring_in_valid && !take;
-  assign send   = state == REPLY && !ring_in_valid;
+  assign send   = !ring_rst_q && state == REPLY && !ring_in_valid;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst_q) begin
@@ -121,11 +123,7 @@ module hpe_ring_node (
 
   // RING OUTPUT
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_q) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= passes || send;
-    end
+    ring_out_valid <= passes || send;
   end
 
   always_ff @(posedge ring_clk) begin
