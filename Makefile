@@ -1,0 +1,95 @@
+NUM_CORES ?= 4
+THREADS ?= 8
+BUILD ?= build/hpe
+RTL := rtl/hpe_pkg.sv $(sort $(filter-out rtl/hpe_pkg.sv,$(wildcard rtl/*.sv)))
+SEED ?= 1
+TEST ?= workload
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts route gds signoff pictures check-floorplan check-floorplan-bad \
+  equivalence sim versions FORCE
+
+# STAGES
+synth: $(BUILD)/synth/hpe.v
+floorplan: $(BUILD)/floorplan/hpe.odb
+place: $(BUILD)/place/hpe.odb
+
+cts route gds signoff:
+	@echo "$@: not part of the flow yet" >&2
+	@false
+
+# CONTENT STAMPS
+# Each stage keeps the checksums of its inputs and settings in a stamp that
+# is rewritten only when they change, so stages rerun on content, not dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOOR_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
+PLACE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl tools/tools.mk,NUM_CORES=$(NUM_CORES))
+
+$(BUILD)/synth/hpe.v: $(BUILD)/synth/inputs.sha
+	$(call synthesize,$(@D))
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/hpe.v FORCE
+	$(call stamp,$< constraints/hpe_func.sdc $(FLOOR_SCRIPTS))
+
+$(BUILD)/floorplan/hpe.odb: $(BUILD)/floorplan/inputs.sha
+	$(call layout,floorplan)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/hpe.odb FORCE
+	$(call stamp,$< constraints/hpe_func.sdc $(PLACE_SCRIPTS))
+
+$(BUILD)/place/hpe.odb: $(BUILD)/place/inputs.sha
+	$(call layout,place)
+
+# PICTURES
+OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
+
+pictures: $(BUILD)/place/hpe.odb
+	PICTURE_KIND=floorplan PICTURE_DEF=$(BUILD)/floorplan/hpe.def PICTURE_STEM=$(abspath $(BUILD))/floorplan \
+	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/pictures.log 2>&1
+	PICTURE_KIND=place PICTURE_DEF=$(BUILD)/place/hpe.def PICTURE_STEM=$(abspath $(BUILD))/place \
+	  $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures.log 2>&1
+	for picture in floorplan place; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
+
+# CHECKS
+CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/place/hpe.odb
+	CHECK_DEF=$(BUILD)/place/hpe.def $(CHECK_FLOORPLAN)
+
+# A small floorplan with a memory turned R180 and the ingress and egress pins
+# on swapped edges must fail on both.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@! CHECK_DEF=tests/cases/floorplan_bad.def $(CHECK_FLOORPLAN) > $(BUILD)/check_bad.log 2>&1
+	@grep -q "^FAIL macros: .* orientation: R180" $(BUILD)/check_bad.log
+	@grep -q "^FAIL pins: in_tvalid side" $(BUILD)/check_bad.log
+	@grep -q "^FAIL pins: out_tvalid side" $(BUILD)/check_bad.log
+	@grep "^FAIL" $(BUILD)/check_bad.log
+
+# EQUIVALENCE
+equivalence: $(BUILD)/synth/hpe.v
+	$(call equivalence,$(realpath $(BUILD))/equivalence,$(abspath $(BUILD)/synth/hpe.v),$(abspath $(BUILD)/synth/hints))
+
+# SIMULATION
+MODELS = macros/fakeram7_64x256.v macros/fakeram7_128x64.v tests/models/ICGx1_ASAP7_75t_L.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+BENCH = model/hpe_model_pkg.sv tb/hpe_tb_pkg.sv tb/hpe_tb_ring.sv tb/hpe_tb.sv
+
+sim:
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+# VERSIONS
+versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,37 @@
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeram_256x128} {
+  read_lef $lef_dir/$memory.lef
+}
+read_def $::env(PICTURE_DEF)
+set stem $::env(PICTURE_STEM)
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set width [expr {[$die xMax] / double($dbu)}]
+set height [expr {[$die yMax] / double($dbu)}]
+set margin [expr {0.03 * $width}]
+set area [list -$margin -$margin [expr {$width + $margin}] [expr {$height + $margin}]]
+
+# VIEW
+# The supply grid is left out, so that macros, pins, keep-outs and cells stay
+# readable. An image needs an area when the view has no window, and the pin
+# markers lie just outside the die. Cells under a pixel are not drawn, so
+# the layout is drawn at twice the width that the picture is given later.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible [expr {$::env(PICTURE_KIND) eq "floorplan"}]
+gui::set_display_controls "Blockages/*" visible true
+save_image -area $area -width 1800 $stem.png
+
+# DENSITY
+if {$::env(PICTURE_KIND) eq "place"} {
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_heatmap Placement ShowLegend 1
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -area $area -width 900 ${stem}_density.png
+}
+exit

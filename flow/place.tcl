@@ -1,0 +1,53 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+
+read_db $build/floorplan/hpe.odb
+source flow/kit.tcl
+read_sdc constraints/hpe_func.sdc
+source flow/scan.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# FIRST PLACEMENT
+# A quick placement without pins gives the flop locations for the chains and
+# the pins.
+global_placement -skip_io -density $place_density
+
+# SCAN CHAINS
+scan_stitch $scan_chains $ring_chain
+source flow/pins.tcl
+
+# PORT BUFFERS
+# scan_en is under case analysis in the constraints, so it gets its buffer by
+# name, and repair then builds its tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_tree
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# RESULTS
+file mkdir $build/place
+write_db $build/place/hpe.odb
+write_def $build/place/hpe.def
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -path_group clk -group_path_count 5 -format full_clock_expanded > $build/place/setup_clk.txt
+report_checks -path_delay max -scenes slow -path_group clk -group_path_count 200 -format end > $build/place/setup_clk_ends.txt
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end > $build/place/setup_groups.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $build/place/hold_fast.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/place/electrical.txt
