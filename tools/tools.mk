@@ -22,13 +22,13 @@ endef
 
 # EQUIVALENCE
 # $(1): a work folder on a real path, $(2): the netlist, $(3): the hints of
-# its synthesis. The checker refuses paths through links and inputs in its
+# its synthesis, $(4): more options of the reference. The checker refuses paths through links and inputs in its
 # working folder, so the inputs are copied one folder below it. Scan shift is
 # held off and both clocks tick.
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/hints
-	gatesyn ref --top hpe -G NUM_CORES=$(NUM_CORES) $(addprefix --lib ,$(EQ_LIBS)) \
+	gatesyn ref --top hpe -G NUM_CORES=$(NUM_CORES) $(addprefix --lib ,$(EQ_LIBS)) $(4) \
 	  -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
