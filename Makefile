@@ -9,7 +9,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds signoff pictures check-floorplan check-floorplan-bad \
-  equivalence sim versions FORCE
+  equivalence equivalence-placed sim versions model bench mutants early check-slack check-slvt check-slvt-bad \
+  reset-x ci FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
@@ -85,6 +86,13 @@ MODELS = macros/fakeram7_64x256.v macros/fakeram7_128x64.v tests/models/ICGx1_AS
   $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 BENCH = model/hpe_model_pkg.sv tb/hpe_tb_pkg.sv tb/hpe_tb_ring.sv tb/hpe_tb.sv
 
+# The placed netlist carries the stitched chains: its scan outputs are taken
+# off both sides and scan_en is held low.
+equivalence-placed: $(BUILD)/place/hpe.odb
+	mkdir -p $(BUILD)/equivalence_placed
+	python3 scripts/drop_scan_outputs.py $(BUILD)/place/hpe.v $(BUILD)/equivalence_placed/net.v
+	$(call equivalence,$(realpath $(BUILD))/equivalence_placed/work,$(abspath $(BUILD)/equivalence_placed/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
+
 sim:
 	mkdir -p $(BUILD)/sim
 	printf '%s\n' $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/files.f
@@ -93,3 +101,35 @@ sim:
 # VERSIONS
 versions:
 	@$(TOOL_VERSIONS)
+
+# LOCK-PROTOCOL MODELS
+# Outside CI: each model runs for a few minutes.
+model:
+	$(MAKE) -C murphi run
+
+# SIGN-OFF GROUPS FOR CI
+bench:
+	signoff run signoff/hpe.toml --only lock,design,bench --out build/signoff/bench
+
+early: $(BUILD)/place/hpe.odb
+	signoff run signoff/hpe.toml --early $(BUILD)/place/hpe.def --out build/signoff/early
+
+# OWN CHECKS
+check-slvt: $(BUILD)/place/hpe.odb
+	python3 scripts/check_slvt.py $(BUILD)/place/hpe.def
+
+check-slack: $(BUILD)/place/hpe.odb
+	python3 scripts/check_slack.py $(BUILD)/place/place.log signoff/pending placed_setup_slack
+
+check-slvt-bad:
+	@! python3 scripts/check_slvt.py tests/cases/slvt_bad.def
+	@python3 scripts/check_slvt.py tests/cases/slvt_bad.def | grep -q "^FAIL slvt: 2 of 3 cells"
+
+reset-x:
+	mkdir -p $(BUILD)/reset_x
+	printf '%s\n' $(RTL) macros/*.v tests/models/*.v tests/reset_x/hpe_reset_x_tb.sv > $(BUILD)/reset_x/files.f
+	$(call simulate,$(BUILD)/reset_x/files.f,hpe_reset_x_tb,1,,$(BUILD)/reset_x/run.log)
+	grep -q "RESET X CHECK PASS" $(BUILD)/reset_x/run.log
+
+ci:
+	bash scripts/ci.sh $(THREADS)

@@ -30,6 +30,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap -max_passes 10
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -39,6 +40,7 @@ check_placement -verbose
 file mkdir $build/place
 write_db $build/place/hpe.odb
 write_def $build/place/hpe.def
+write_verilog $build/place/hpe.v
 
 # REPORTS
 estimate_parasitics -placement

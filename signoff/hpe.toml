@@ -16,6 +16,16 @@ sdc = ["constraints/hpe_func.sdc"]
 name = "shift"
 sdc = ["constraints/hpe_shift.sdc"]
 
+# PORTS
+# The limits give scan ports a budget in shift only. In func they carry no
+# data (scan_en is held low), and the same half-period budget keeps them
+# constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
