@@ -30,15 +30,18 @@ port in cycle t.
    * - t+1
      - A
      - slot, release register, arrival order, lock table
-     - arbitration, lock lookup, lock table and waiter update, SRAM request
+     - arbitration, lock lookup, lock table and waiter update, SRAM read
+       request, the winner's write data selected
    * - t+2
      - B
-     - wrapper input registers, lanes B
-     - the macro writes or reads at the end of the cycle
+     - wrapper input registers, write stage, lanes B
+     - the macro reads at the end of the cycle, a write goes from the write
+       stage to the wrapper
    * - t+3
      - C
      - macro output, lanes C
-     - wrapper output register loads
+     - wrapper output register loads, the macro writes at the end of the
+       cycle
    * - t+4
      - O
      - wrapper ``rdata``, lanes O
@@ -48,8 +51,16 @@ port in cycle t.
      - core-side response registers
      - ``rsp_*`` at the ports
 
-An uncontended ``READ`` or ``LREAD`` is therefore answered in cycle t+5. The
-tables:
+An uncontended ``READ`` or ``LREAD`` is therefore answered in cycle t+5.
+
+A write reaches the SRAM one cycle later than a read. The winner's write data
+crosses from the core side into the write stage, a register at the bank, and
+goes on to the wrapper in the next cycle, so that every write-data wire
+between the macro columns starts and ends in a register. The write stage
+holds the SRAM in that cycle, and no contender wins the arbitration. The
+write's answer is not delayed and leaves in cycle t+5 on the status lane.
+
+The tables:
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +89,9 @@ tables:
    * - write data
      - core
      - 128-bit write data, at the core side of the crossbar
+   * - write stage
+     - bank
+     - valid, row, the winner's 128-bit write data
    * - data lane B, C, O
      - bank
      - target core, passed entry, passing core
@@ -89,7 +103,8 @@ The contenders of a bank node are its request slots and its release
 register. In stage A the first eligible contender in arrival order wins:
 contenders that reached the bank node in an earlier cycle go first, and
 contenders that arrived together go by packet age, which is compared on the
-ports and stored with the arrival. A waiting ``LREAD`` is not eligible.
+ports and stored with the arrival. A waiting ``LREAD`` is not eligible, and
+no contender is eligible while the write stage holds a write.
 
 The winner acts as follows.
 
@@ -110,10 +125,11 @@ The winner acts as follows.
 * Ops 5 to 7 are refused on the status lane.
 
 Waiting readers go strictly by packet age, whatever their arrival order. The
-stalls are a request that waits for older contenders and an ``LREAD`` that
-waits for a lock. The only bypass is the written entry that ``UWRITE``
-passes. A read issued after a write in the same bank sees it, since the
-wrapper keeps the order of its requests.
+stalls are a request that waits for older contenders or for the cycle after
+a write, and an ``LREAD`` that waits for a lock. The only bypass is the
+written entry that ``UWRITE`` passes. A request served after a write in the
+same bank sees it: the write goes to the wrapper in the cycle after it wins,
+when no other request can, and the wrapper keeps the order of its requests.
 
 Models
 ------
@@ -134,8 +150,8 @@ fails if either reports an error (``murphi/Makefile``).
      - 75 to 129 s
    * - ``bank_node.m``: the bank node cycle by cycle
      - 3 cores, 2 entries in one bank
-     - 6,036,964
-     - 109 to 154 s
+     - 6,060,787
+     - 103 s
 
 The times are on the shared machine under load, four threads each.
 
@@ -149,10 +165,14 @@ any time. Packet numbers wrap at 6, the smallest modulus at which three
 packets in flight keep their age.
 
 The cycle model has every register of the bank node that the lock protocol
-depends on. Cores drive registered ports, may send their next request in the
-cycle after a response and reach their deadline in any cycle. It checks that
-every contender is served within ``NUM_CORES`` cycles of its arrival, with a
-counter that is not part of the design.
+depends on, the write stage included. Cores drive registered ports, may send
+their next request in the cycle after a response and reach their deadline in
+any cycle. It checks that every contender is served within
+2 × ``NUM_CORES`` cycles of its arrival, with a counter that is not part of
+the design. Each write among the contenders ahead adds its cycle in the write
+stage to the ``NUM_CORES`` of plain arrival order. The model's firmware
+writes only under a lock, so there the bound ``NUM_CORES`` + 1 holds as
+well, and ``NUM_CORES`` does not.
 
 Both models check:
 
@@ -167,10 +187,11 @@ Both models check:
 * the deadline: once the release has been served, its core holds no lock and
   has no request left in the bank node
 
-The message model also checks, by Rumur's liveness property, that all cores
-can always drain. The cycle model replaces this by the bound on service and
-the release check, because a liveness proof over its state space did not end
-in ten minutes.
+The cycle model also checks that the SRAM gets at most one access per
+cycle. The message model also checks, by Rumur's liveness property, that all
+cores can always drain. The cycle model replaces this by the bound on service
+and the release check, because a liveness proof over its state space did not
+end in ten minutes.
 
 What the models leave out:
 
@@ -212,8 +233,8 @@ Decisions for the specification
   another core's ``LREAD`` and ``UWRITE`` of the entry is lost. Firmware must
   update an entry that several packets share only under its lock.
 * Each bank node has one release register. Deadlines are a slot apart (25
-  cycles or more) and a release is served within ``NUM_CORES`` cycles, so a
-  second release never meets a waiting one.
+  cycles or more) and a release is served within 2 × ``NUM_CORES`` cycles,
+  so a second release never meets a waiting one.
 * A core sends nothing for a packet after its deadline and has one request
   outstanding, and its next packet's requests start after everything of the
   last one has been answered or cancelled.

@@ -2,6 +2,7 @@ const
   NUM_CORES: 3;
   NUM_ENTRIES: 2;
   REL: NUM_CORES;              -- contender index of the release register
+  SERVICE: 2 * NUM_CORES;      -- cycles a contender may wait for the bank
 
 type
   core_t: 0..NUM_CORES-1;
@@ -11,7 +12,7 @@ type
   op_t: enum { READ, LREAD, WRITE, UWRITE, UNLOCK };
   phase_t: enum { FREE, RUN, DEAD };
   choice_t: 0..5;
-  age_t: 0..NUM_CORES + 1;
+  age_t: 0..SERVICE + 1;
 
   -- core and its port registers
   core_state_t: record
@@ -85,7 +86,8 @@ var
   own: array[core_t] of lock_t;
   hold_any: array[core_t] of boolean;
 
-  sram_b: sram_t;              -- wrapper input registers, cycle t+2
+  write_b: sram_t;             -- write stage, cycle t+2
+  sram_b: sram_t;              -- wrapper input registers, cycle t+2 (writes t+3)
   read_c: boolean;             -- macro output, cycle t+3
   data_c: value_t;
   rdata: value_t;              -- wrapper output register, cycle t+4
@@ -185,6 +187,7 @@ var
   n_slot: array[core_t] of slot_t;
   n_own: array[core_t] of lock_t;
   n_rel_valid: boolean;
+  n_write_b: sram_t;
   n_sram_b: sram_t;
   n_data_b: data_lane_t;
   n_status_b: status_lane_t;
@@ -230,15 +233,22 @@ begin
   end;
 end;
 
-procedure sram_access(we: boolean; e: entry_t; data: value_t; locked: boolean);
+procedure sram_read(e: entry_t);
 begin
+  assert !n_sram_b.valid "two SRAM accesses in one cycle";
   n_sram_b.valid := true;
-  n_sram_b.we := we;
+  n_sram_b.we := false;
   n_sram_b.entry := e;
-  if we then
-    n_sram_b.data := data;
-    n_sram_b.locked := locked;
-  end;
+end;
+
+-- A write goes to the SRAM one cycle after it wins, from the write stage.
+procedure sram_write(e: entry_t; data: value_t; locked: boolean);
+begin
+  n_write_b.valid := true;
+  n_write_b.we := true;
+  n_write_b.entry := e;
+  n_write_b.data := data;
+  n_write_b.locked := locked;
 end;
 
 procedure status(c: core_t; err: boolean);
@@ -267,7 +277,7 @@ begin
 
   switch slot[i].op
   case READ:
-    sram_access(false, e, 0, false);
+    sram_read(e);
     n_data_b.valid := true;
     n_data_b.target := i;
     n_data_b.pass := false;
@@ -282,22 +292,22 @@ begin
       assert same_own | !own[i].valid "second lock for one core";
       n_own[i].valid := true;
       n_own[i].entry := e;
-      sram_access(false, e, 0, false);
+      sram_read(e);
       n_data_b.valid := true;
       n_data_b.target := i;
       n_data_b.pass := false;
     end;
   case WRITE:
-    sram_access(true, e, wdata[i], slot[i].locked);
+    sram_write(e, wdata[i], slot[i].locked);
     status(i, false);
   case UWRITE:
-    sram_access(true, e, wdata[i], slot[i].locked);
+    sram_write(e, wdata[i], slot[i].locked);
     status(i, false);
     if same_own then
       hand_off(i, true);
     end;
   case UNLOCK:
-    sram_access(false, e, 0, false);
+    sram_read(e);
     status(i, false);
     if same_own then
       hand_off(i, false);
@@ -317,7 +327,7 @@ begin
     n_slot[r].valid := false;
   end;
   if own[r].valid then
-    sram_access(false, own[r].entry, 0, false);
+    sram_read(own[r].entry);
     hand_off(r, false);
   end;
 end;
@@ -426,12 +436,19 @@ begin
   n_rel_valid := rel_valid;
   undefine n_sram_b;
   n_sram_b.valid := false;
+  undefine n_write_b;
+  n_write_b.valid := false;
   clear_data_lane(n_data_b);
   clear_status_lane(n_status_b);
 
+  -- The write stage holds the SRAM, and nobody wins in its cycle.
+  if write_b.valid then
+    n_sram_b := write_b;
+  end;
+
   any := false;
   for i: contender_t do
-    if contender_valid(i) & (i = REL | !slot[i].wait) then
+    if !write_b.valid & contender_valid(i) & (i = REL | !slot[i].wait) then
       if !any then
         any := true;
         winner := i;
@@ -461,6 +478,7 @@ begin
   status_c := status_b;
   status_b := n_status_b;
   sram_b := n_sram_b;
+  write_b := n_write_b;
   read_c := n_read_c;
   if n_read_c then
     data_c := n_data_c;
@@ -534,10 +552,11 @@ begin
     end;
   end;
 
-  -- Every contender is served within NUM_CORES cycles of its arrival: those
-  -- that arrived earlier go first, and a core sends nothing new meanwhile.
+  -- Every contender is served within 2 * NUM_CORES cycles of its arrival:
+  -- those that arrived earlier go first, each write among them holds the bank
+  -- for one more cycle, and a core sends nothing new meanwhile.
   if rel_valid & !load[REL] then
-    if rel_age = NUM_CORES then
+    if rel_age = SERVICE then
       error "release not served in time";
     end;
     rel_age := rel_age + 1;
@@ -550,7 +569,7 @@ begin
     if load[c] then
       slot_age[c] := 0;
     elsif slot[c].valid & !slot[c].wait then
-      if slot_age[c] = NUM_CORES then
+      if slot_age[c] = SERVICE then
         error "request not served in time";
       end;
       slot_age[c] := slot_age[c] + 1;
@@ -580,6 +599,7 @@ begin
   undefine n_slot;
   undefine n_own;
   undefine n_rel_valid;
+  undefine n_write_b;
   undefine n_sram_b;
   undefine n_data_b;
   undefine n_status_b;
@@ -658,7 +678,7 @@ begin
     return core[c].phase = RUN & !core[c].busy & core[c].held;
   case 5:
     -- Deadlines are a slot apart, and a release is served within
-    -- NUM_CORES + 1 cycles, so two releases never meet at the bank node.
+    -- 2 * NUM_CORES + 1 cycles, so two releases never meet at the bank node.
     return core[c].phase = RUN & c = oldest_core & !rel_valid &
            !core[0].rel_valid & !core[1].rel_valid & !core[2].rel_valid;
   end;
@@ -702,6 +722,7 @@ begin
   undefine n_slot;
   undefine n_own;
   undefine n_rel_valid;
+  undefine n_write_b;
   undefine n_sram_b;
   undefine n_data_b;
   undefine n_status_b;
@@ -709,6 +730,7 @@ begin
   undefine slot;
   undefine wdata;
   undefine own;
+  undefine write_b;
   undefine sram_b;
   undefine data_b;
   undefine data_c_lane;
@@ -740,6 +762,7 @@ begin
     end;
   end;
   rel_valid := false;
+  write_b.valid := false;
   sram_b.valid := false;
   read_c := false;
   data_b.valid := false;

@@ -120,9 +120,9 @@ module hpe_flow_table
   end
 
   // WRITE DATA
-  // One register per core at the core side feeds every bank's SRAM and the
-  // entries that UWRITE passes on. It holds until the core's next write, which
-  // cannot come before the answer to this one.
+  // One register per core at the core side feeds every bank's write stage and
+  // the entries that UWRITE passes on. It holds until the core's next write,
+  // which cannot come before the answer to this one.
   logic [NC*128-1:0] wdata;
 
   always_ff @(posedge clk) begin

@@ -90,9 +90,12 @@ module hpe_flow_table_bank
 
   assign present = {rel_valid, slot_valid};
 
-  // Configuration accesses come only while the engine is stopped, and they
-  // block the arbitration so that nothing else reaches the SRAM.
-  assign eligible = {rel_valid, slot_valid & ~slot_wait} & {NQ{!cfg_valid}};
+  // A write in the write stage holds the SRAM for its cycle, and so do
+  // configuration accesses, which come only while the engine is stopped. Both
+  // block the arbitration.
+  logic write_b;
+
+  assign eligible = {rel_valid, slot_valid & ~slot_wait} & {NQ{!cfg_valid && !write_b}};
 
   always_comb begin
     for (int i = 0; i < NQ; i++) begin
@@ -213,7 +216,51 @@ module hpe_flow_table_bank
     hand_off = |(give_back & has_waiter);
   end
 
+  // WRITE STAGE
+  // A write that wins reaches the SRAM one cycle later, from a bank-side copy
+  // of its core's write data, so that the wires from the core side end in a
+  // register. The copy loads in every cycle with the data of whichever slot
+  // wins, which keeps the write-enable logic off these 128 bits.
+  logic [NC-1:0]  win_write;
+  logic [7:0]     access_row;
+  logic [127:0]   win_data;
+  logic [7:0]     write_row_b;
+  logic [127:0]   write_data_b;
+
+  always_comb begin
+    win_write  = win_slot & (op_write | op_uwrite);
+    access_row = '0;
+    win_data   = '0;
+    for (int i = 0; i < NC; i++) begin
+      if (win_slot[i]) begin
+        access_row = access_row | slot_row[i];
+        win_data   = win_data | wdata[i*128 +: 128];
+      end
+      if (win_rel && rel_core[i] && own_valid[i]) begin
+        access_row = access_row | own_row[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_b <= 1'b0;
+    end else begin
+      write_b <= |win_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data_b <= win_data;
+    if (|win_write) begin
+      write_row_b <= access_row;
+    end
+  end
+
   // SRAM REQUEST
+  // Reads go to the SRAM from stage A, writes from the write stage. The write
+  // enable is taken from registers alone and is part of the request, so the
+  // wrapper's write-data load does not wait for the arbitration.
   logic           sram_req;
   logic           sram_we;
   logic [7:0]     sram_addr;
@@ -221,19 +268,11 @@ module hpe_flow_table_bank
   logic [127:0]   sram_rdata;
 
   always_comb begin
-    sram_req   = |win_slot || (win_rel && |(rel_core & own_valid)) || cfg_valid;
-    sram_we    = cfg_valid ? cfg_we : |(win_slot & (op_write | op_uwrite));
-    sram_addr  = cfg_valid ? cfg_row : 8'd0;
-    sram_wdata = cfg_valid ? cfg_wdata : 128'd0;
-    for (int i = 0; i < NC; i++) begin
-      if (win_slot[i]) begin
-        sram_addr  = sram_addr | slot_row[i];
-        sram_wdata = sram_wdata | wdata[i*128 +: 128];
-      end
-      if (win_rel && rel_core[i] && own_valid[i]) begin
-        sram_addr = sram_addr | own_row[i];
-      end
-    end
+    sram_we    = write_b || (cfg_valid && cfg_we);
+    sram_req   = sram_we || cfg_valid || |(win_slot & ~win_write) ||
+                 (win_rel && |(rel_core & own_valid));
+    sram_addr  = (write_b ? write_row_b : 8'd0) | (cfg_valid ? cfg_row : 8'd0) | access_row;
+    sram_wdata = write_b ? write_data_b : cfg_wdata;
   end
 
   hpe_sram_256x128 u_sram (
@@ -398,7 +437,7 @@ module hpe_flow_table_bank
     else $error("bank %0d: release arrived while one waits", BANK);
 
   a_stopped_config: assert property (@(posedge clk) disable iff (rst)
-    !(cfg_valid && (|slot_valid || rel_valid)))
+    !(cfg_valid && (|slot_valid || rel_valid || write_b)))
     else $error("bank %0d: configuration access during traffic", BANK);
 
 endmodule

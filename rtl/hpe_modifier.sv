@@ -103,13 +103,15 @@ module hpe_modifier (
   // drained, so they never meet a fetch.
   logic        fetch_req;
   logic [6:0]  fetch_addr;
+  logic        fetch_branch;
+  logic [6:0]  fetch_target;
   logic [63:0] program_rdata;
 
   hpe_sram_128x64 u_memory (
     .clk   (clk),
     .req   (fetch_req || config_req),
     .we    (!fetch_req && config_we),
-    .addr  (fetch_req ? fetch_addr : config_entry),
+    .addr  (fetch_branch ? fetch_target : fetch_req ? fetch_addr : config_entry),
     .wdata (config_wdata),
     .rdata (program_rdata)
   );
@@ -156,6 +158,8 @@ module hpe_modifier (
     .edit_skip      (edit_skip),
     .fetch_req      (fetch_req),
     .fetch_addr     (fetch_addr),
+    .fetch_branch   (fetch_branch),
+    .fetch_target   (fetch_target),
     .fetch_rdata    (program_rdata),
     .results        (entry_data),
     .windows        (windows),

@@ -9,6 +9,8 @@ module hpe_modifier_program (
 
   output logic          fetch_req,
   output logic [6:0]    fetch_addr,
+  output logic          fetch_branch,   // fetch_target replaces fetch_addr
+  output logic [6:0]    fetch_target,
   input  logic [63:0]   fetch_rdata,
 
   input  logic [511:0]  results,        // RES0-RES7 of result entries 0 and 1
@@ -52,6 +54,8 @@ module hpe_modifier_program (
   // Fetch j is requested in cycle 149 + j, and a taken branch executing at
   // fetch j - 3 gives its address. Fetches 1 and 2 can meet the previous
   // header's last instructions at N = 5, whose branches must not steer them.
+  // The branch is decided late in the cycle, so it comes out as a separate
+  // select for the last multiplexer in front of the memory address.
   logic        fetch_active;
   logic [4:0]  fetch_position;
   logic [6:0]  fetch_last;
@@ -66,10 +70,9 @@ module hpe_modifier_program (
       fetch_addr = 7'd0;
     end else if (fetch_active) begin
       fetch_req = 1'b1;
-      if (branch_taken && fetch_position >= 5'd3) begin
-        fetch_addr = branch_target;
-      end
     end
+    fetch_branch = !edit_start && fetch_active && fetch_position >= 5'd3 && branch_taken;
+    fetch_target = branch_target;
   end
 
   always_ff @(posedge clk) begin
@@ -89,7 +92,7 @@ module hpe_modifier_program (
       fetch_position <= fetch_position + 5'd1;
     end
     if (edit_start || fetch_active) begin
-      fetch_last <= fetch_addr;
+      fetch_last <= fetch_branch ? fetch_target : fetch_addr;
     end
   end
 
@@ -118,7 +121,7 @@ module hpe_modifier_program (
   logic [1:0]   x_shadow;         // fetches still to discard after a taken branch
   logic [3:0]   x_count;          // SETs collected
   logic         x_window;
-  logic [255:0] x_results;
+  logic [255:0] x_results;        // RES0-RES7 of the running program
 
   logic [3:0]   op;
   logic [2:0]   rs;
@@ -157,7 +160,15 @@ module hpe_modifier_program (
   assign bit_index     = fetch_rdata[38:34];
   assign branch_target = fetch_rdata[33:27];
 
-  assign x_results = x_window ? results[511:256] : results[255:0];
+  // The running program's results are copied at its start, so that the
+  // branch test and the offsets select from a register and not through the
+  // window multiplexer. The result entry is written in cycle 143 of its
+  // header and not again before cycle 193, after the last instruction.
+  always_ff @(posedge clk) begin
+    if (start_pipe[1]) begin
+      x_results <= start_window[1] ? results[511:256] : results[255:0];
+    end
+  end
 
   always_comb begin
     x_valid   = x_active && (x_shadow == 2'd0);
