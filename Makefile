@@ -82,8 +82,7 @@ equivalence: $(BUILD)/synth/hpe.v
 	$(call equivalence,$(realpath $(BUILD))/equivalence,$(abspath $(BUILD)/synth/hpe.v),$(abspath $(BUILD)/synth/hints))
 
 # SIMULATION
-MODELS = macros/fakeram7_64x256.v macros/fakeram7_128x64.v tests/models/ICGx1_ASAP7_75t_L.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+MODELS = $(wildcard macros/*.v) $(wildcard tests/models/*.v)
 BENCH = model/hpe_model_pkg.sv tb/hpe_tb_pkg.sv tb/hpe_tb_ring.sv tb/hpe_tb.sv
 
 # The placed netlist carries the stitched chains: its scan outputs are taken
