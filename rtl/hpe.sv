@@ -316,51 +316,34 @@ module hpe #(
     .cfg_rdata       (ext_cfg_rdata)
   );
 
-  // Two register stages carry fields from the west region to the cores.
-  logic         fld_valid_q1;
-  logic [2:0]   fld_core_q1;
-  logic [4:0]   fld_dest_q1;
-  logic [31:0]  fld_value_q1;
-  logic         fld_valid_q2;
-  logic [2:0]   fld_core_q2;
-  logic [4:0]   fld_dest_q2;
-  logic [31:0]  fld_value_q2;
-  logic         walk_done_q1;
-  logic [2:0]   walk_done_core_q1;
-  logic         walk_short_q1;
-  logic         walk_cut_q1;
-  logic         walk_done_q2;
-  logic [2:0]   walk_done_core_q2;
-  logic         walk_short_q2;
-  logic         walk_cut_q2;
+  // A register stage carries fields and walk results from the west region
+  // to the cores.
+  logic         fld_valid_q;
+  logic [2:0]   fld_core_q;
+  logic [4:0]   fld_dest_q;
+  logic [31:0]  fld_value_q;
+  logic         walk_done_q;
+  logic [2:0]   walk_done_core_q;
+  logic         walk_short_q;
+  logic         walk_cut_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fld_valid_q1 <= 1'b0;
-      fld_valid_q2 <= 1'b0;
-      walk_done_q1 <= 1'b0;
-      walk_done_q2 <= 1'b0;
+      fld_valid_q <= 1'b0;
+      walk_done_q <= 1'b0;
     end else begin
-      fld_valid_q1 <= fld_valid;
-      fld_valid_q2 <= fld_valid_q1;
-      walk_done_q1 <= walk_done;
-      walk_done_q2 <= walk_done_q1;
+      fld_valid_q <= fld_valid;
+      walk_done_q <= walk_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    fld_core_q1       <= fld_core;
-    fld_dest_q1       <= fld_dest;
-    fld_value_q1      <= fld_value;
-    fld_core_q2       <= fld_core_q1;
-    fld_dest_q2       <= fld_dest_q1;
-    fld_value_q2      <= fld_value_q1;
-    walk_done_core_q1 <= walk_done_core;
-    walk_short_q1     <= walk_short;
-    walk_cut_q1       <= walk_cut;
-    walk_done_core_q2 <= walk_done_core_q1;
-    walk_short_q2     <= walk_short_q1;
-    walk_cut_q2       <= walk_cut_q1;
+    fld_core_q       <= fld_core;
+    fld_dest_q       <= fld_dest;
+    fld_value_q      <= fld_value;
+    walk_done_core_q <= walk_done_core;
+    walk_short_q     <= walk_short;
+    walk_cut_q       <= walk_cut;
   end
 
   // CORES
@@ -389,12 +372,12 @@ module hpe #(
       .clk             (clk),
       .rst             (rst),
       .scan_en         (scan_en),
-      .fld_valid       (fld_valid_q2 && (fld_core_q2 == 3'(c))),
-      .fld_dest        (fld_dest_q2),
-      .fld_value       (fld_value_q2),
-      .walk_done       (walk_done_q2 && (walk_done_core_q2 == 3'(c))),
-      .walk_short      (walk_short_q2),
-      .walk_cut        (walk_cut_q2),
+      .fld_valid       (fld_valid_q && (fld_core_q == 3'(c))),
+      .fld_dest        (fld_dest_q),
+      .fld_value       (fld_value_q),
+      .walk_done       (walk_done_q && (walk_done_core_q == 3'(c))),
+      .walk_short      (walk_short_q),
+      .walk_cut        (walk_cut_q),
       .rec_valid       (rec_valid && (rec_core == 3'(c))),
       .rec_pkt         (rec_pkt),
       .rec_len         (rec_len),

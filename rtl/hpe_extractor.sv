@@ -136,6 +136,24 @@ module hpe_extractor (
     end
   end
 
+  // WINDOW SELECT
+  // The walk's window is selected by 16 copies of its select, one for every
+  // 64 bits, so that no select net spans the whole window.
+  logic [1:0][15:0] window_select;
+  logic [1023:0]    window;
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      window_select[0] <= {16{!start_window}};
+      window_select[1] <= {16{start_window}};
+    end
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_window_group
+    assign window[64*g +: 64] = (windows[0][64*g +: 64] & {64{window_select[0][g]}})
+                              | (windows[1][64*g +: 64] & {64{window_select[1][g]}});
+  end
+
   // PARSE-GRAPH MEMORY
   logic        mem_req;
   logic        mem_we;
@@ -186,9 +204,7 @@ module hpe_extractor (
   logic        has_length;
   logic [6:0]  target;
   logic [6:0]  fetch_addr;
-  logic        walk_window;
   logic [2:0]  walk_core_q;
-  logic [15:0] type_value;
 
   // The base is held as two parts whose sum is the byte offset. A length
   // field leaves its shifted value in the second part, so the carry of that
@@ -220,19 +236,19 @@ module hpe_extractor (
   assign stopping_before = !first && stopping;
 
   // FIELD
-  logic [31:0] value;
+  logic [39:0] chunk;
   logic [10:0] length_step;
   logic        own_match;
 
   hpe_extractor_field u_field (
-    .window      (windows[walk_window]),
+    .window      (window),
     .base_low    (base_held[6:0]),
     .step_low    (base_step[6:0]),
     .off         (entry_off),
     .width       (entry_width),
     .shift       (entry_len[7:6]),
     .rval        (entry_rval),
-    .value       (value),
+    .chunk       (chunk),
     .length_step (length_step),
     .type_match  (own_match)
   );
@@ -248,6 +264,57 @@ module hpe_extractor (
   assign last_bit    = 6'(entry_off[2:0]) + 6'(entry_width);
   assign last_byte   = base + 12'(entry_off[8:3]) + 12'(last_bit[5:3]);
   assign short_field = last_byte >= 12'(header_len);
+
+  // FIELD ALIGNMENT
+  // The chunk of a step is registered and aligned in the next cycle, where
+  // it gives the field value and a fresh type value. Field bit j lies at
+  // chunk bit 39 - last + j.
+  logic [39:0] field_chunk;
+  logic [5:0]  field_last;
+  logic [4:0]  field_width;
+  logic [39:0] field_shifted;
+  logic [31:0] field_value;
+
+  always_ff @(posedge clk) begin
+    if (valid) begin
+      field_chunk <= chunk;
+      field_last  <= last_bit;
+      field_width <= entry_width;
+    end
+  end
+
+  assign field_shifted = field_chunk >> (6'd39 - field_last);
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      field_value[j] = field_shifted[j] && (5'(j) <= field_width);
+    end
+  end
+
+  // TYPE VALUE
+  // A type field reaches the held type value a cycle late. The rules of the
+  // step after it compare with its aligned value directly.
+  logic        type_fresh;              // the previous step was a type field
+  logic [15:0] type_held;
+  logic [15:0] type_value;
+
+  assign type_value = type_fresh ? field_value[15:0] : type_held;
+
+  always_ff @(posedge clk) begin
+    if (rst_q || launch) begin
+      type_fresh <= 1'b0;
+    end else begin
+      type_fresh <= own_type;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      type_held <= 16'd0;
+    end else if (type_fresh) begin
+      type_held <= field_value[15:0];
+    end
+  end
 
   // RULES
   logic match_held;                     // rule against the held type value
@@ -318,7 +385,10 @@ module hpe_extractor (
     end
   end
 
-  assign chosen = outcome[own_match];
+  // The compare selects through a ternary and not an index, so that the
+  // bits on which both outcomes agree stay known while it reads window bytes
+  // that were never written since reset.
+  assign chosen = own_match ? outcome[1] : outcome[0];
 
   logic rule_match;
   logic fire;
@@ -405,9 +475,7 @@ module hpe_extractor (
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      walk_window <= start_window;
       walk_core_q <= start_core;
-      type_value  <= 16'd0;
       base_held   <= 9'd0;
       base_step   <= 11'd0;
     end else begin
@@ -415,9 +483,6 @@ module hpe_extractor (
       // target, so the first match's target stays.
       if (valid && !resolved_before) begin
         target <= entry_rnext;
-      end
-      if (own_type) begin
-        type_value <= value[15:0];
       end
       if (valid && length_entry && !last) begin
         pending_held <= length_held;
@@ -439,25 +504,44 @@ module hpe_extractor (
   end
 
   // FIELD OUTPUT
+  // Fields and walk ends leave two cycles after their step. The first stage
+  // holds the chunk above and the flags below.
+  logic       field_valid;
+  logic [2:0] field_core;
+  logic [4:0] field_dest;
+  logic       end_valid;
+  logic       end_short;
+  logic       end_cut;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      fld_valid  <= 1'b0;
-      walk_done  <= 1'b0;
-      walk_short <= 1'b0;
-      walk_cut   <= 1'b0;
+      field_valid <= 1'b0;
+      end_valid   <= 1'b0;
+      end_short   <= 1'b0;
+      end_cut     <= 1'b0;
+      fld_valid   <= 1'b0;
+      walk_done   <= 1'b0;
+      walk_short  <= 1'b0;
+      walk_cut    <= 1'b0;
     end else begin
-      fld_valid  <= valid && !short_field && (entry_dest != 5'd0);
-      walk_done  <= ending;
-      walk_short <= ending && short_end;
-      walk_cut   <= ending && !short_end && !normal_end;
+      field_valid <= valid && !short_field && (entry_dest != 5'd0);
+      end_valid   <= ending;
+      end_short   <= ending && short_end;
+      end_cut     <= ending && !short_end && !normal_end;
+      fld_valid   <= field_valid;
+      walk_done   <= end_valid;
+      walk_short  <= end_short;
+      walk_cut    <= end_cut;
     end
   end
 
   always_ff @(posedge clk) begin
-    fld_core       <= walk_core_q;
-    fld_dest       <= entry_dest;
-    fld_value      <= value;
-    walk_done_core <= walk_core_q;
+    field_core     <= walk_core_q;
+    field_dest     <= entry_dest;
+    fld_core       <= field_core;
+    fld_dest       <= field_dest;
+    fld_value      <= field_value;
+    walk_done_core <= field_core;
   end
 
   // CONFIGURATION RESPONSE
@@ -489,7 +573,7 @@ module hpe_extractor (
 
   // Ingress never writes the window under walk, nor the length in use.
   a_window_quiet: assert property (@(posedge clk) disable iff (rst_q)
-    !(win_we && active && win_sel == walk_window));
+    !(win_we && active && window_select[win_sel][4 * win_beat]));
   a_length_quiet: assert property (@(posedge clk) disable iff (rst_q)
     !(rec_valid && active));
 

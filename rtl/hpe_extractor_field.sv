@@ -1,4 +1,4 @@
-// Field datapath of one extraction step: byte select, bit alignment and type compare.
+// Field datapath of one extraction step: byte select, length step and type compare.
 module hpe_extractor_field (
   input  logic [1023:0] window,
   input  logic [6:0]    base_low,       // low bits of the held base part
@@ -7,7 +7,7 @@ module hpe_extractor_field (
   input  logic [4:0]    width,
   input  logic [1:0]    shift,
   input  logic [15:0]   rval,
-  output logic [31:0]   value,
+  output logic [39:0]   chunk,          // first byte in bits 39:32
   output logic [10:0]   length_step,    // value[7:0] << shift
   output logic          type_match      // value[15:0] == rval
 );
@@ -16,7 +16,6 @@ module hpe_extractor_field (
   // The five bytes from the field's first byte cover every field position,
   // since the offset within the byte plus the width is at most 38.
   logic [127:0] first_byte;
-  logic [39:0]  chunk;                  // first byte in bits 39:32
 
   hpe_extractor_decode u_decode (
     .a   (base_low),
@@ -46,6 +45,7 @@ module hpe_extractor_field (
   // ALIGNMENT SELECTS
   // Field bit j lies at chunk bit 39 - last + j. The selects below depend
   // on the entry alone, so they settle while the byte select is still busy.
+  // The full value is aligned a cycle later from the registered chunk.
   logic [5:0]  last;                    // field's last bit, counted from the first byte
   logic [38:0] last_at;
 
@@ -57,20 +57,10 @@ module hpe_extractor_field (
     end
   end
 
-  logic [31:0][39:0] value_pick;
   logic [10:0][39:0] step_pick;
   logic [39:0]       want_one;
   logic [39:0]       want_zero;
   logic              high_clear;
-
-  always_comb begin
-    value_pick = '0;
-    for (int j = 0; j < 32; j++) begin
-      for (int d = j; d < 39; d++) begin
-        value_pick[j][39 - d + j] = last_at[d] && (5'(j) <= width);
-      end
-    end
-  end
 
   always_comb begin
     step_pick = '0;
@@ -101,11 +91,8 @@ module hpe_extractor_field (
     end
   end
 
-  // VALUE, LENGTH STEP AND TYPE COMPARE
+  // LENGTH STEP AND TYPE COMPARE
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      value[j] = |(value_pick[j] & chunk);
-    end
     for (int k = 0; k < 11; k++) begin
       length_step[k] = |(step_pick[k] & chunk);
     end
