@@ -154,8 +154,13 @@ module hpe_config
       cfg_addr  <= cmd_addr;
       cfg_wdata <= cmd_flow ? {cmd_wdata, stage}
                             : (cmd_wide ? {64'd0, cmd_wdata, stage[31:0]} : {96'd0, cmd_wdata});
-      if (cmd_mem && stopped && cmd_we && !last_word) begin
-        stage[32*word +: 32] <= cmd_wdata;
+      // Each word goes to a fixed slice. A variable part-select as the target
+      // becomes a negative-offset select in the gate-level reading, which the
+      // simulator gets wrong.
+      for (int w = 0; w < 3; w++) begin
+        if (cmd_mem && stopped && cmd_we && !last_word && word == 2'(w)) begin
+          stage[32*w +: 32] <= cmd_wdata;
+        end
       end
     end else if (state == WAIT) begin
       bus_err   <= 1'b0;

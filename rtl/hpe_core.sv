@@ -686,7 +686,13 @@ module hpe_core
         merged[15:0] = sdata_w[15:0];
       end
     end else begin
-      merged[8*addr_w[1:0] +: 8] = sdata_w[7:0];
+      // Fixed byte slices, because a variable part-select as the target is
+      // misread in the gate-level simulation.
+      for (int b = 0; b < 4; b++) begin
+        if (addr_w[1:0] == 2'(b)) begin
+          merged[8*b +: 8] = sdata_w[7:0];
+        end
+      end
     end
   end
 
