@@ -88,6 +88,9 @@ a fixed offset from its first beat (offset 0), the same for every N:
    * - 10 to 33
      - extraction steps 0 to 23
      - extractor
+   * - 12 to 35
+     - fields leave the extractor
+     - extractor
    * - 13 to 36
      - fields at the core's port, in the register file a cycle later
      - top, core
@@ -234,7 +237,9 @@ known long paths and their answers in the RTL:
 * Crossbar: a register at each end of every wire that crosses a macro
   column.
 * Header paths: a register stage in the centre of the delay-buffer read path
-  and two stages on the field path from the west region to the cores.
+  and one on the field path from the west region to the cores. The
+  extractor aligns and masks a field in the cycle after its step, so only
+  the byte selection and the length step are in the offset loop.
 * Core: branch resolution into the imem address.
 
 Setup closes at SS with 5% OCV and 25 ps uncertainty, hold at SS and FF with
