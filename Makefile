@@ -10,14 +10,16 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds signoff pictures check-floorplan check-floorplan-bad \
   equivalence equivalence-placed sim versions model bench mutants early check-slack check-slvt check-slvt-bad \
-  reset-x ci FORCE
+  reset-x num-cores ci FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
 floorplan: $(BUILD)/floorplan/hpe.odb
 place: $(BUILD)/place/hpe.odb
+cts: $(BUILD)/cts/hpe.odb
+route: $(BUILD)/route/hpe.odb
 
-cts route gds signoff:
+gds signoff:
 	@echo "$@: not part of the flow yet" >&2
 	@false
 
@@ -32,6 +34,8 @@ endef
 
 FLOOR_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
+CTS_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/cts.tcl
+ROUTE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl tools/tools.mk,NUM_CORES=$(NUM_CORES))
@@ -50,6 +54,18 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/hpe.odb FORCE
 
 $(BUILD)/place/hpe.odb: $(BUILD)/place/inputs.sha
 	$(call layout,place)
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/hpe.odb FORCE
+	$(call stamp,$< constraints/hpe_func.sdc $(CTS_SCRIPTS))
+
+$(BUILD)/cts/hpe.odb: $(BUILD)/cts/inputs.sha
+	$(call layout,cts)
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/hpe.odb FORCE
+	$(call stamp,$< constraints/hpe_func.sdc $(ROUTE_SCRIPTS))
+
+$(BUILD)/route/hpe.odb: $(BUILD)/route/inputs.sha
+	$(call layout,route)
 
 # PICTURES
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
@@ -129,6 +145,10 @@ reset-x:
 	printf '%s\n' $(RTL) macros/*.v tests/models/*.v tests/reset_x/hpe_reset_x_tb.sv > $(BUILD)/reset_x/files.f
 	$(call simulate,$(BUILD)/reset_x/files.f,hpe_reset_x_tb,1,,$(BUILD)/reset_x/run.log)
 	grep -q "RESET X CHECK PASS" $(BUILD)/reset_x/run.log
+
+# Core counts that the sign-off bench can't set
+num-cores:
+	BUILD=$(BUILD)/num_cores bash tests/num_cores/run.sh
 
 ci:
 	bash scripts/ci.sh $(THREADS)

@@ -26,6 +26,7 @@ step() {
 # FUNCTION
 step bench make bench
 step reset-x make reset-x THREADS=$threads
+step num-cores make num-cores
 
 # FLOW AT FULL SIZE
 step place make place THREADS=$threads
