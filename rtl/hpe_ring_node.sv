@@ -46,11 +46,14 @@ module hpe_ring_node (
   // COMMAND STATE
   typedef enum logic [1:0] {
     IDLE,
+    SETTLE,                   // command waits out the reset synchronizer
     BUSY,                     // the bridge has the command
     REPLY                     // response waits for a free slot
   } state_t;
 
   state_t      state;
+  logic [1:0]  settle_count;  // cycles since the command was taken
+  logic        settled;
   logic [1:0]  op;
   logic [6:0]  tag;
   logic [15:0] addr;
@@ -66,16 +69,39 @@ module hpe_ring_node (
   assign passes = ring_in_valid && !take;
   assign send   = !ring_rst_q && state == REPLY && !ring_in_valid;
 
+  // ring_rst_q lags ring_rst_n by four cycles (reset synchronizer and
+  // ring_rst_q). A reset that shows up within three cycles of a take was
+  // released before the command was sent, so it clears the node but keeps the
+  // command, which must still be answered. A later reset drops the command.
+  assign settled = settle_count >= 2'd2;
+
+  always_ff @(posedge ring_clk) begin
+    if (state == SETTLE) begin
+      settle_count <= settle_count + 2'd1;
+    end else begin
+      settle_count <= 2'd0;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (ring_rst_q) begin
-      state     <= IDLE;
       cmd_valid <= 1'b0;
+      if (state == SETTLE && settle_count != 2'd3) begin
+        state <= SETTLE;
+      end else begin
+        state <= IDLE;
+      end
     end else begin
       cmd_valid <= 1'b0;
       case (state)
         IDLE: begin
           if (take) begin
-            if (engine_in_reset || (in_op != OP_READ && in_op != OP_WRITE)) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          if (settled) begin
+            if (engine_in_reset || (op != OP_READ && op != OP_WRITE)) begin
               state <= REPLY;
             end else begin
               cmd_valid <= 1'b1;
