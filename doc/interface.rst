@@ -493,7 +493,11 @@ domain and its release takes effect within three cycles of that clock.
 * A reset of ``ring_clk`` alone clears the ring node. Traffic continues.
   While the node is in reset it takes no command and forwards every flit
   unchanged, so a command for it returns to its sender, which sends it
-  again.
+  again. The node sees ``ring_rst_n`` four ring_clk cycles after the pin. A
+  command that it takes after ``ring_rst_n`` is released is answered, even
+  when the node sees that reset only afterwards. ``ring_rst_n`` must be low
+  for at least four ring_clk cycles; after a shorter pulse a response that
+  left the node in those cycles can still reach its sender.
 * While the ring side sees the ``clk`` domain in reset, the node answers every
   command for this engine with ``err``, including one that was outstanding
   when the reset began. A ``clk`` reset of any length is seen: the ``clk``
