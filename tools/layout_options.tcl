@@ -1,0 +1,6 @@
+# Options of the place-and-route tool beyond OpenROAD's commands, which the
+# layout stages take from here by name.
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless a bound is given.
+set clock_tree_options [list -max_skew $clock_max_skew]
