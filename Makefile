@@ -34,7 +34,7 @@ endef
 
 FLOOR_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
-CTS_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/cts.tcl
+CTS_SCRIPTS = tools/tools.mk tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/cts.tcl
 ROUTE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE

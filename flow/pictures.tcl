@@ -15,6 +15,15 @@ set height [expr {[$die yMax] / double($dbu)}]
 set margin [expr {0.03 * $width}]
 set area [list -$margin -$margin [expr {$width + $margin}] [expr {$height + $margin}]]
 
+# CONGESTION
+# The router reports each gcell over its capacity as a marker, in the form of
+# a DRC report, and the markers are drawn over the macros and pins.
+if {$::env(PICTURE_KIND) eq "congestion"} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(PICTURE_MARKERS)]
+  gui::select_marker_category $markers
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
+
 # VIEW
 # The supply grid is left out, so that macros, pins, keep-outs and cells stay
 # readable. An image needs an area when the view has no window, and the pin

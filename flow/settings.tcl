@@ -22,3 +22,23 @@ set ring_chain 7
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30 ;# ps, the window that sign-off gives registers on port paths
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_lead 120 ;# ps at SS from the tap to the earliest input flop
+set memory_clock_reach 50 ;# um from the memory's clock pin to the tap's driver
+
+# REPAIR AFTER THE TREE
+set repair_slew_margin 34 ;# percent of 150 ps, to 99 ps
+set repair_hold_margin 10
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+set route_min_setup_slack -25 ;# ps at SS, to go on to detailed routing
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
