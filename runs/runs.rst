@@ -48,3 +48,23 @@ Area includes the 19 macros (16,324 um2).
      - 
      - 35,762
      - ``placement.rst``
+   * - Clock tree
+     - 1d63f06 to 64c5cdd
+     - clock tree
+     - +33.0
+     - 0.0
+     - +9.9
+     - 
+     - 
+     - 
+     - ``clock_tree_global_route.rst``
+   * - Global route
+     - 1d63f06 to 64c5cdd
+     - global route
+     - -100.8
+     - -1.80
+     - -19.6
+     - 16,532 tracks
+     - 
+     - 
+     - ``clock_tree_global_route.rst``
