@@ -124,7 +124,7 @@ model:
 
 # SIGN-OFF GROUPS FOR CI
 bench:
-	signoff run signoff/hpe.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/hpe.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
 
 early: $(BUILD)/place/hpe.odb
 	signoff run signoff/hpe.toml --early $(BUILD)/place/hpe.def --out build/signoff/early

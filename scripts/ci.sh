@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step bench make bench
+step bench make bench THREADS=$threads
 step reset-x make reset-x THREADS=$threads
 step num-cores make num-cores
 

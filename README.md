@@ -7,8 +7,8 @@ read and update per-flow state in a 2,048-entry flow table, then edits the
 header (NAT, incremental IPv4 and L4 checksums) and sends it on exactly 192
 cycles after its first beat came in. It is hardened as one block, `hpe`, in
 ASAP7 at 1.2 GHz, with 19 SRAM macros. The block is **not signed off**: the
-layout has reached placement, and routing, the clock tree and the whole
-sign-off run are still open.
+layout has reached the clock tree and global routing, and detailed routing,
+GDS and the whole sign-off run are still open.
 
 ![Placement](runs/place.png)
 
@@ -53,14 +53,24 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off checks `lock`, `design` and `bench`, the four-state reset
-simulation, synthesis and placement at full size, the equivalence check of
-the placed netlist against the RTL, the early sign-off run on the placed
-DEF, and the own checks of slack, floorplan and SLVT share (each also shown to
-fail on a bad input). `make model` runs the lock-protocol models (outside CI).
-Other targets: `make synth`, `floorplan`, `place`, `pictures`, `sim`
+It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
+four-state reset simulation, the two- and five-core simulation, synthesis and
+placement at full size, the equivalence check of the placed netlist against
+the RTL, the early sign-off run on the placed DEF, and the own checks of
+slack, floorplan and SLVT share (each also shown to fail on a bad input).
+`make model` runs the lock-protocol models, outside CI. Other targets:
+`make synth`, `floorplan`, `place`, `cts`, `route`, `pictures`, `sim`
 (`TEST=` a bench run).
 
 ## Status
 
-What is open is listed in `signoff/pending` and `tb/pending`, with figures.
+- RTL, reference model, testbench and lock-protocol models are complete at
+  full size (N = 4). All six bench runs pass, with 99% line and 98% branch
+  coverage. The bench catches 20 of 30 mutants and 11 of 20 in control
+  logic, below the bars of 85% and 70%.
+- Placement meets setup at SS on placement estimates. The clock tree meets
+  setup and a 10 ps hold margin. Global routing overflows over the core
+  memories in the centre (runs/clock_tree_global_route.rst), so detailed
+  routing, GDS and the whole sign-off run have not been done.
+- The block is one level, so there is no flat timing across levels to run.
+- What is open stands in `signoff/pending`, with figures.
