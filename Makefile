@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds signoff pictures check-floorplan check-floorplan-bad \
   equivalence equivalence-placed sim versions model bench mutants early check-slack check-slvt check-slvt-bad \
-  reset-x num-cores ci FORCE
+  reset-x num-cores flow-table-tests ci FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
@@ -145,6 +145,19 @@ reset-x:
 	printf '%s\n' $(RTL) macros/*.v tests/models/*.v tests/reset_x/hpe_reset_x_tb.sv > $(BUILD)/reset_x/files.f
 	$(call simulate,$(BUILD)/reset_x/files.f,hpe_reset_x_tb,1,,$(BUILD)/reset_x/run.log)
 	grep -q "RESET X CHECK PASS" $(BUILD)/reset_x/run.log
+
+# Lock-protocol scenarios of the flow table, from the models' counterexamples,
+# and random traffic at every core count
+FLOW_TABLE_CASES = release_after_request wait_across_deadline grant_at_deadline pass_at_deadline \
+  age_order same_cycle refuse pass_then_reuse plain_write_in_lock
+FLOW_TABLE_FILES = rtl/hpe_pkg.sv rtl/hpe_flow_table.sv rtl/hpe_flow_table_bank.sv rtl/hpe_flow_table_xbar.sv \
+  rtl/hpe_sram_256x128.sv macros/fakeram_256x128.v tests/flow_table/hpe_flow_table_tb.sv
+
+flow-table-tests:
+	mkdir -p $(BUILD)/flow_table
+	printf '%s\n' $(FLOW_TABLE_FILES) > $(BUILD)/flow_table/files.f
+	$(foreach case,$(FLOW_TABLE_CASES),$(call simulate,$(BUILD)/flow_table/files.f,hpe_flow_table_tb,1,+test=$(case),$(BUILD)/flow_table/$(case).log) && grep -q "^PASS" $(BUILD)/flow_table/$(case).log && ) true
+	$(foreach cores,2 3 4 5,$(call simulate,$(BUILD)/flow_table/files.f,hpe_flow_table_tb,1,-G NC=$(cores) +test=random +headers=1000,$(BUILD)/flow_table/random_$(cores).log) && grep -q "^PASS" $(BUILD)/flow_table/random_$(cores).log && ) true
 
 # Core counts that the sign-off bench can't set
 num-cores:

@@ -243,8 +243,9 @@ Decisions for the specification
 Counterexamples
 ---------------
 
-Each counterexample is written as a bench case, with the cores, packets and
-entries of the trace. The cases count cycles from the first header's offset
+Each counterexample is a case of the flow-table testbench
+(``tests/flow_table``, ``make flow-table-tests``, also run in CI), with the
+cores, packets and entries of the trace. The cases count cycles from the first header's offset
 0 at N = 4, so core c runs packet c and may send from cycle 32c + 38 to
 32c + 141.
 

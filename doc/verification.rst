@@ -157,6 +157,15 @@ Runs
        and the engine work afterwards.
      - Resets; DR-15
 
+Flow table
+----------
+
+``tests/flow_table`` holds a testbench of the flow table alone, against a
+reference with locks that gives the exact cycle, data, ``err``, ``lock`` and
+packet of every response. It runs the cases that the lock-protocol models'
+counterexamples became (the lock-protocol note lists them), and random
+traffic from every core count, 2 to 5 (``make flow-table-tests``, in CI).
+
 Other sizes
 -----------
 

@@ -27,6 +27,7 @@ step() {
 step bench make bench THREADS=$threads
 step reset-x make reset-x THREADS=$threads
 step num-cores make num-cores
+step flow-table-tests make flow-table-tests THREADS=4
 
 # FLOW AT FULL SIZE
 step place make place THREADS=$threads
