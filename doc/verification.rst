@@ -178,31 +178,27 @@ cycles apart, 64 and 25.6 cycles per header over two frames (DR-07).
 Results
 -------
 
-On the RTL as it stood when this plan was written, five runs pass and
-``ring_reset`` fails. The figures of the ``workload`` run:
+All six runs pass in the sign-off tool's bench build (signoff run with
+``--only lock,design,bench``). ``ring_reset`` failed at first: a read sent in
+the first ring_clk cycle after a short ``ring_rst_n`` pulse was taken by the
+node before the node saw the reset, and was lost when it did. The node now
+holds a taken command for three cycles before passing it on, and the run
+passes. The figures of the ``workload`` run:
 
 ==========================  =========
 Figure                      Value
 ==========================  =========
 ``cycles_per_header``       32.00
-``cycles`` (whole run)      56,258
+``cycles`` (whole run)      73,881
 ==========================  =========
 
-The six runs take about 13 s of simulation in the sign-off tool's build, at
+The six runs take about 20 s of simulation in the sign-off tool's build, at
 8 to 15 us of simulated time per second (10,000 to 18,000 ``clk`` cycles),
 and the build takes about three minutes. About a third of the simulation
-time goes into the extractor's field shifter. Without ``ring_reset`` the runs
-reach 98.7% of the RTL's lines and 97.7% of its branches. Most of what is
-left is in the ring bridge's handling of a second reset during the reset
-hand-shake.
-
-``ring_reset`` fails its first check: the read sent in the first ring_clk
-cycle after ``ring_rst_n`` is released is taken by the node and never
-answered (``command ... has no response after 300 ring cycles``). In the
-current run this happens in the two rounds without a command in flight at the
-reset; an earlier version of the run, with other delays, saw it in every
-round. Later commands are answered, and traffic is not disturbed. The run
-stays in ``tb/pending`` until the ring node is fixed.
+time goes into the extractor's field shifter. The runs reach 99.0% of the
+RTL's lines and 98.4% of its branches (sign-off coverage check). The bench
+catches 20 of 30 mutants and 11 of 20 in control logic, below the bars of
+85% and 70%; this miss stands in the sign-off pending list.
 
 Not checked
 -----------
