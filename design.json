@@ -73,14 +73,15 @@
       "tests/cases/edit_program.hex"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=errors",
       "+test=clk_reset",
       "+test=ring_reset",
       "+test=reset_read",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=programs"
     ]
   },
   "spec": "doc/interface.rst",

@@ -157,6 +157,20 @@ Runs
        and the engine work afterwards.
      - Resets; DR-15
 
+Programs run
+------------
+
+``+test=programs`` loads its own core programs, parse graph and edit
+program. Each header's ``in_meta`` picks the routine it runs: every register
+of every core's register file, byte and halfword stores, faulting and
+misaligned accesses, flow-table writes after reads with each bank written in
+a pattern and its complement, four-byte SETs from every offset in both edit
+windows, 17-bit length fields at several bit offsets, and the order in which
+waiting ``LREAD`` requests get a lock. The model predicts every header but
+the lock cases, which are checked against their own flags. The lock cases
+issue their requests at fixed ``CYCLE`` values (110, 75 and 66), so a change
+of core or flow-table latency can make the run fail until they are set anew.
+
 Flow table
 ----------
 
@@ -196,9 +210,13 @@ The six runs take about 20 s of simulation in the sign-off tool's build, at
 8 to 15 us of simulated time per second (10,000 to 18,000 ``clk`` cycles),
 and the build takes about three minutes. About a third of the simulation
 time goes into the extractor's field shifter. The runs reach 99.0% of the
-RTL's lines and 98.4% of its branches (sign-off coverage check). The bench
-catches 20 of 30 mutants and 11 of 20 in control logic, below the bars of
-85% and 70%; this miss stands in the sign-off pending list.
+RTL's lines and 98.4% of its branches (sign-off coverage check). With the
+``programs`` run the bench catches 27 of 30 mutants and 19 of 20 in control
+logic. Of the survivors of the first draw, two cannot show at the ports
+(``next_cut`` on a walk that ends before the take, and a skipped header's
+unused read of edit instruction 0), and two in the flow-table arbiter need
+requests that reach one bank in the same cycle, which the bench does not
+aim for.
 
 Not checked
 -----------
