@@ -14,6 +14,11 @@ define layout
 	BUILD_DIR=$(BUILD) laypnr -threads $(THREADS) -exit -no_init -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null
 endef
 
+# $(1): a script that reads BUILD_DIR, $(2): its log.
+define layout_script
+	BUILD_DIR=$(BUILD) laypnr -threads $(THREADS) -exit -no_init -log $(2) $(1) > /dev/null
+endef
+
 # SIMULATION
 # $(1): file list, $(2): top, $(3): seed, $(4): plusargs, $(5): log.
 define simulate
