@@ -8,9 +8,9 @@ TEST ?= workload
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route gds signoff pictures check-floorplan check-floorplan-bad \
+.PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
   equivalence equivalence-placed sim versions model bench mutants early check-slack check-slvt check-slvt-bad \
-  reset-x num-cores flow-table-tests ci FORCE
+  reset-x num-cores flow-table-tests ci check-route check-route-bad power-sources FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
@@ -19,7 +19,7 @@ place: $(BUILD)/place/hpe.odb
 cts: $(BUILD)/cts/hpe.odb
 route: $(BUILD)/route/hpe.odb
 
-gds signoff:
+signoff:
 	@echo "$@: not part of the flow yet" >&2
 	@false
 
@@ -32,40 +32,82 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOOR_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
-CTS_SCRIPTS = tools/tools.mk tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/cts.tcl
-ROUTE_SCRIPTS = tools/tools.mk flow/settings.tcl flow/kit.tcl flow/route.tcl
+# Stages depend on the command lines of the tools, not on the rest of their
+# make include.
+SYNTH_COMMAND := $(shell printf '%s' '$(value synthesize)' | sha256sum | cut -c1-16)
+LAYOUT_COMMAND := $(shell printf '%s' '$(value layout)' | sha256sum | cut -c1-16)
+
+FLOOR_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
+PLACE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
+CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/cts.tcl
+ROUTE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl tools/tools.mk,NUM_CORES=$(NUM_CORES))
+	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl,NUM_CORES=$(NUM_CORES) $(SYNTH_COMMAND))
 
 $(BUILD)/synth/hpe.v: $(BUILD)/synth/inputs.sha
 	$(call synthesize,$(@D))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/hpe.v FORCE
-	$(call stamp,$< constraints/hpe_func.sdc $(FLOOR_SCRIPTS))
+	$(call stamp,$< constraints/hpe_func.sdc $(FLOOR_SCRIPTS),$(LAYOUT_COMMAND))
 
 $(BUILD)/floorplan/hpe.odb: $(BUILD)/floorplan/inputs.sha
 	$(call layout,floorplan)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/hpe.odb FORCE
-	$(call stamp,$< constraints/hpe_func.sdc $(PLACE_SCRIPTS))
+	$(call stamp,$< constraints/hpe_func.sdc $(PLACE_SCRIPTS),$(LAYOUT_COMMAND))
 
 $(BUILD)/place/hpe.odb: $(BUILD)/place/inputs.sha
 	$(call layout,place)
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/hpe.odb FORCE
-	$(call stamp,$< constraints/hpe_func.sdc $(CTS_SCRIPTS))
+	$(call stamp,$< constraints/hpe_func.sdc $(CTS_SCRIPTS),$(LAYOUT_COMMAND))
 
 $(BUILD)/cts/hpe.odb: $(BUILD)/cts/inputs.sha
 	$(call layout,cts)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/hpe.odb FORCE
-	$(call stamp,$< constraints/hpe_func.sdc $(ROUTE_SCRIPTS))
+	$(call stamp,$< constraints/hpe_func.sdc $(ROUTE_SCRIPTS),$(LAYOUT_COMMAND))
 
 $(BUILD)/route/hpe.odb: $(BUILD)/route/inputs.sha
 	$(call layout,route)
+
+# GDS
+# The routed DEF is streamed in KLayout with the kit's layer map and cell
+# layouts. The memories have no layout in the kit and stay empty cells, as in
+# its own flow, and gds.log names them. Any other cell without a layout, or a
+# via of the DEF missing from the GDS, fails the step.
+gds: $(BUILD)/final/hpe.gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/route/hpe.def flow/gds.py)
+
+$(BUILD)/final/hpe.gds: $(BUILD)/final/inputs.sha
+	cp $(BUILD)/route/hpe.def $(@D)/hpe.def
+	klayout -zz -r flow/gds.py -rd design=hpe -rd def_file=$(@D)/hpe.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
+
+# VIEWS
+# Abstract LEF, netlist without fill, SDC, and a Liberty model for each of the
+# kit's SS, TT and FF corners. Each model is written in a session that loads
+# its corner alone (VIEW_CORNER), because with several corners loaded the fast
+# model takes the slow corner's figures. The models are made from the function
+# constraints without set_driving_cell. Parasitics are the routed run's one
+# extraction (route/hpe.spef, from rcx_patterns.rules), read at every corner.
+# The memories' typical Liberty stands in all three. The SPEF is copied last,
+# so that it marks a complete set.
+VIEW_CORNERS = SS TT FF
+VIEWS_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/views.tcl
+
+views: $(BUILD)/views/hpe.spef
+
+$(BUILD)/views/inputs.sha: $(BUILD)/route/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/route/hpe.spef constraints/hpe_func.sdc $(VIEWS_SCRIPTS),$(LAYOUT_COMMAND))
+
+$(BUILD)/views/hpe.spef: $(BUILD)/views/inputs.sha
+	VIEW_CORNER=none $(call layout,views)
+	mv $(@D)/views.log $(@D)/views_none.log
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call layout,views) && mv $(@D)/views.log $(@D)/views_$(corner).log && ) true
+	cp $(BUILD)/route/hpe.spef $@
 
 # PICTURES
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
@@ -139,6 +181,33 @@ check-slack: $(BUILD)/place/hpe.odb
 check-slvt-bad:
 	@! python3 scripts/check_slvt.py tests/cases/slvt_bad.def
 	@python3 scripts/check_slvt.py tests/cases/slvt_bad.def | grep -q "^FAIL slvt: 2 of 3 cells"
+
+# Flow checks on the routed database: every endpoint constrained and every
+# constraint matched in both modes, legal macros, connected supplies, routed
+# nets, and router violations or negative slack only where signoff/pending
+# lists them.
+check-route: $(BUILD)/route/hpe.odb
+	mkdir -p $(BUILD)/check_route
+	CHECK_MODE=func $(call layout_script,scripts/check_route.tcl,$(BUILD)/check_route/func.log)
+	CHECK_MODE=shift $(call layout_script,scripts/check_route.tcl,$(BUILD)/check_route/shift.log)
+	python3 scripts/check_route.py signoff/pending $(BUILD)/check_route/func.log $(BUILD)/check_route/shift.log
+
+# A log with an unmatched port, an unconstrained output, router violations,
+# negative setup slack and a missing hold figure must fail on each.
+check-route-bad:
+	@mkdir -p $(BUILD)
+	@! python3 scripts/check_route.py /dev/null tests/cases/route_checks_bad.log > $(BUILD)/check_route_bad.log
+	@grep -q "^FAIL func unconstrained: 1" $(BUILD)/check_route_bad.log
+	@grep -q "^FAIL func sdc_unmatched: 1" $(BUILD)/check_route_bad.log
+	@grep -q "^FAIL func router_violations: 3" $(BUILD)/check_route_bad.log
+	@grep -q "^FAIL func setup_slack_slow: -4.2" $(BUILD)/check_route_bad.log
+	@grep -q "^FAIL func hold_slack_slow: no figure" $(BUILD)/check_route_bad.log
+	@grep "^FAIL" $(BUILD)/check_route_bad.log
+
+# Feed points of the drop analysis, where the top's M8 straps cross the
+# block's M7 straps (pitch and offset as in doc/integration.rst)
+power-sources: $(BUILD)/route/hpe.odb
+	python3 scripts/power_sources.py $(BUILD)/route/hpe.def signoff/hpe_power.toml --pitch 21.6 --offset 10.8
 
 reset-x:
 	mkdir -p $(BUILD)/reset_x

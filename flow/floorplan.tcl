@@ -94,16 +94,18 @@ proc one_memory {master pattern} {
 }
 
 # Region widths follow the core: the west and east shares hold the ingress
-# with the extractor and the modifier with the egress, and each flow-table
-# pair is two bank columns with a wire channel between them.
+# with the extractor and the modifier with the egress. Each flank of the
+# centre holds a flow-table pair (two bank columns with a wire channel
+# between them) and, in front of its inner column, a column of core memories.
 lassign [memory_size fakeram_256x128] bank_width bank_height
+lassign [memory_size fakeram7_256x32] memory_width memory_height
 set west [expr {$west_share * $width}]
 set east [expr {$east_share * $width}]
 set pair [expr {2 * $bank_width + $channel_width + 2 * $macro_halo}]
-set centre_west [expr {$west + $pair}]
-set centre_east [expr {$width - $east - $pair}]
-set middle [expr {($centre_west + $centre_east) / 2}]
-utl::report [format "floorplan: west %.1f, pairs %.1f, centre %.1f, east %.1f um" $west $pair [expr {$centre_east - $centre_west}] $east]
+set flank [expr {$pair + $memory_width + $macro_halo}]
+set centre_west [expr {$west + $flank}]
+set centre_east [expr {$width - $east - $flank}]
+utl::report [format "floorplan: west %.1f, flanks %.1f, centre %.1f, east %.1f um" $west $flank [expr {$centre_east - $centre_west}] $east]
 
 # West region: the delay buffer in the south-west corner and the parse graph
 # in the north-west corner, both with their pins facing east.
@@ -115,32 +117,36 @@ place_memory [one_memory fakeram7_128x64 *u_extractor*] 0 [expr {$height - $tabl
 place_memory [one_memory fakeram7_128x64 *u_modifier*] [expr {$width - $table_width}] [expr {$height - $table_height}] R0
 
 # Flow-table banks, flush with the north edge. The west pair faces east and
-# the east pair faces west: the inner columns face the centre and the outer
-# columns face the channel of their pair.
+# the east pair faces west. The outer columns face the channel of their pair,
+# and the inner columns face the gap in front of them, where their pins rise
+# to M6 and cross the core memories.
 set banks [lsort -dictionary [lmap inst [dict get $memory_insts fakeram_256x128] { $inst getName }]]
 if {[llength $banks] != 8} {
   error "floorplan: expected 8 flow-table banks, found [llength $banks]"
 }
+set west_inner [expr {$west + $macro_halo + $bank_width + $channel_width}]
+set east_inner [expr {$centre_east + $memory_width + 2 * $macro_halo}]
 set columns [list \
   [list [expr {$west + $macro_halo}] MY] \
-  [list [expr {$west + $macro_halo + $bank_width + $channel_width}] MY] \
-  [list [expr {$centre_east + $macro_halo}] R0] \
-  [list [expr {$centre_east + $macro_halo + $bank_width + $channel_width}] R0]]
+  [list $west_inner MY] \
+  [list $east_inner R0] \
+  [list [expr {$east_inner + $bank_width + $channel_width}] R0]]
 foreach {upper lower} $banks column $columns {
   lassign $column x orient
   place_memory [$block findInst $upper] $x [expr {$height - $bank_height}] $orient
-  place_memory [$block findInst $lower] $x [expr {$height - 2 * $bank_height}] $orient
+  place_memory [$block findInst $lower] $x [expr {$height - 2 * $bank_height - $macro_stack_gap}] $orient
 }
 set channels {}
-foreach x [list [expr {$west + $macro_halo + $bank_width}] [expr {$centre_east + $macro_halo + $bank_width}]] {
-  lappend channels [list $x [expr {$height - 2 * $bank_height}] [expr {$x + $channel_width}] $height]
+foreach x [list [expr {$west + $macro_halo + $bank_width}] [expr {$east_inner + $bank_width}]] {
+  lappend channels [list $x [expr {$height - 2 * $bank_height - $macro_stack_gap}] [expr {$x + $channel_width}] $height]
 }
 
-# Core memories, back to back at the middle of the centre: cores of the west
-# column have theirs on the east side with pins facing west, and the other way
-# round. Each core's imem sits above its dmem. Where one column of stacks is
-# too tall, the imems form a second column behind a wire channel.
-lassign [memory_size fakeram7_256x32] memory_width memory_height
+# Core memories, in one column on each flank, flush with the north edge and
+# with their pins facing the centre. The first half of the cores use the west
+# column and the rest the east column, each core's imem above its dmem. The
+# centre is then free of macros, so that the crossbar and the header fields
+# cross it on every layer. Memories that don't fit the core's height start a
+# second column further in.
 set cores {}
 foreach inst [dict get $memory_insts fakeram7_256x32] {
   if {![regexp {g_core\\?\[([0-9]+)\\?\]} [$inst getName] -> core] || ![regexp {(imem|dmem)} [$inst getName] -> role]} {
@@ -150,28 +156,23 @@ foreach inst [dict get $memory_insts fakeram7_256x32] {
 }
 set core_count [dict size $cores]
 set west_count [expr {($core_count + 1) / 2}]
-set stacked [expr {2 * $west_count * $memory_height <= $height - $channel_width}]
+set memory_step [expr {$memory_height + $macro_stack_gap}]
+set column_rows [expr {int(($height + $macro_stack_gap) / $memory_step)}]
 foreach core [lsort -integer [dict keys $cores]] {
-  set slot [expr {$core < $west_count ? $core : $core - $west_count}]
-  set side [expr {$core < $west_count ? -1 : 1}]
-  set orient [expr {$side < 0 ? "R0" : "MY"}]
-  set back [expr {$side < 0 ? $middle - $memory_width : $middle}]
-  if {$stacked} {
-    set top [expr {$height - 2 * $slot * $memory_height}]
-    place_memory [dict get $cores $core imem] $back [expr {$top - $memory_height}] $orient
-    place_memory [dict get $cores $core dmem] $back [expr {$top - 2 * $memory_height}] $orient
-  } else {
-    set top [expr {$height - $slot * $memory_height}]
-    set front [expr {$back + $side * ($memory_width + $channel_width)}]
-    place_memory [dict get $cores $core imem] $back [expr {$top - $memory_height}] $orient
-    place_memory [dict get $cores $core dmem] $front [expr {$top - $memory_height}] $orient
+  set west_side [expr {$core < $west_count}]
+  set slot [expr {$west_side ? $core : $core - $west_count}]
+  foreach role {imem dmem} row [list [expr {2 * $slot}] [expr {2 * $slot + 1}]] {
+    set depth [expr {$row / $column_rows}]
+    set y [expr {$height - ($row % $column_rows) * $memory_step - $memory_height}]
+    set step [expr {$depth * ($memory_width + 2 * $macro_halo)}]
+    if {$west_side} {
+      place_memory [dict get $cores $core $role] [expr {$centre_west - $memory_width + $step}] $y MY
+    } else {
+      place_memory [dict get $cores $core $role] [expr {$centre_east - $step}] $y R0
+    }
   }
 }
-if {!$stacked} {
-  foreach x [list [expr {$middle - $memory_width - $channel_width}] [expr {$middle + $memory_width}]] {
-    lappend channels [list $x [expr {$height - $west_count * $memory_height}] [expr {$x + $channel_width}] $height]
-  }
-}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -181,12 +182,22 @@ foreach inst [$block getInsts] {
 # KEEP-OUTS
 # The channels carry the outer banks' wires. They are kept free of cells, so
 # that the flops at those banks' pins go to the centre, within reach of the
-# pins over the inner column.
+# pins over the inner column and the core memories.
+proc keep_out {x1 y1 x2 y2} {
+  odb::dbBlockage_create $::block \
+    [expr {round(($x1 + $::core_margin) * $::dbu)}] [expr {round(($y1 + $::core_margin) * $::dbu)}] \
+    [expr {round(($x2 + $::core_margin) * $::dbu)}] [expr {round(($y2 + $::core_margin) * $::dbu)}]
+}
 foreach channel $channels {
-  lassign $channel x1 y1 x2 y2
-  odb::dbBlockage_create $block \
-    [expr {round(($x1 + $core_margin) * $dbu)}] [expr {round(($y1 + $core_margin) * $dbu)}] \
-    [expr {round(($x2 + $core_margin) * $dbu)}] [expr {round(($y2 + $core_margin) * $dbu)}]
+  keep_out {*}$channel
+}
+
+# The gcells at the core memories' pin edge take their pins and the bank
+# wires that come down from M6. A strip there, twice the halo wide, is kept
+# clear by the global placer. It is soft, since the rows' end caps lie in it.
+set column_bottom [expr {$height - min(2 * $west_count, $column_rows) * $memory_step + $macro_stack_gap}]
+foreach x1 [list $centre_west [expr {$centre_east - 2 * $macro_halo}]] {
+  [keep_out $x1 $column_bottom [expr {$x1 + 2 * $macro_halo}] $height] setSoft
 }
 
 # ROWS AND TAPS

@@ -13,6 +13,9 @@ file mkdir $build/route
 # GLOBAL ROUTE
 file delete -force $build/route/congestion.rpt
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# Over the flanks every horizontal wire is on M6, as long straight runs with
+# no pin access, so that layer keeps more of its tracks.
+set_global_routing_layer_adjustment M6 $route_adjustment_over_macros
 global_route -allow_congestion -congestion_report_file $build/route/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
@@ -50,11 +53,16 @@ foreach inst [$block getInsts] {
     [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
 }
 set overflow 0
+set worst_over 0
 set over_pairs {west 0 east 0}
 if {[file exists $build/route/congestion.rpt]} {
   set channel [open $build/route/congestion.rpt]
-  set markers [regexp -all -inline -line {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [read $channel]]
+  set text [read $channel]
   close $channel
+  set markers [regexp -all -inline -line {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text]
+  foreach {line over} [regexp -all -inline -line {congestion:([0-9]+)} $text] {
+    set worst_over [expr {max($worst_over, $over)}]
+  }
   foreach {line x1 y1 x2 y2} $markers {
     incr overflow
     set x [expr {($x1 + $x2) / 2 * $dbu}]
@@ -67,15 +75,16 @@ if {[file exists $build/route/congestion.rpt]} {
     }
   }
 }
-utl::report [format "route: %d congested gcells, %d over the west flow-table pair, %d over the east pair" \
-  $overflow [dict get $over_pairs west] [dict get $over_pairs east]]
+utl::report [format "route: %d congested gcells, at most %d tracks over, %d over the west flow-table pair, %d over the east pair" \
+  $overflow $worst_over [dict get $over_pairs west] [dict get $over_pairs east]]
 
 # DECISION
-# Detailed routing is left out while any gcell is congested, or while setup
-# misses by more than the detailed route can be expected to win back.
+# Detailed routing is left out while gcells are congested, or while setup
+# misses by more than the detailed route can be expected to win back. A few
+# scattered gcells one track over are left to the detailed router.
 set setup_slack [sta::worst_slack -max]
 utl::report [format "route: setup slack %.1f ps on global routes" $setup_slack]
-if {$overflow > 0 || $setup_slack < $route_min_setup_slack} {
+if {$overflow > $route_max_congested || $worst_over > 1 || $setup_slack < $route_min_setup_slack} {
   error "route: global route not ready for detailed routing"
 }
 

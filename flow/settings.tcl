@@ -3,6 +3,7 @@ set core_utilization 0.60
 set core_aspect 1.3
 set core_margin 2.16
 set macro_halo 2.0
+set macro_stack_gap 0.96 ;# um, 20 M4 tracks, so that pins at a memory's end keep their spacing
 set channel_width 10.0
 set west_share 0.175
 set east_share 0.125
@@ -38,7 +39,9 @@ set repair_hold_margin 10
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
+set route_adjustment_over_macros 0.10 ;# M6, the only horizontal layer over the memory columns
 set route_min_setup_slack -25 ;# ps at SS, to go on to detailed routing
+set route_max_congested 10 ;# gcells, each at most one track over
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
