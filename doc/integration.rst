@@ -25,12 +25,19 @@ Signals use M2 to M7 inside the block. M8 and M9 are left to the top's grid.
 Supply
 ------
 
-The block's supply pins are its M7 straps for ``VDD`` and ``VSS``. The top
-connects them from its M8 straps, which must cross the block's M7 straps; the
-block's grid below (M1 and M2 rails, M5 and M6 straps) is complete on its
-own. Static IR drop is a shared budget: the limit of 2% per rail applies to
-the sum of the top's drop and the block's, so the block keeps its own share
-well below it. Each SRAM is counted at 1.5 mW at full rate.
+The block's supply pins are its M7 straps for ``VDD`` and ``VSS``, each net
+at a pitch of 10.8 um. The block's grid below (M1 and M2 rails, M5 and M6
+straps) is complete on its own. The top connects the M7 straps from its M8
+straps, which run east to west with one ``VDD`` and one ``VSS`` strap in every
+21.6 um. The first ``VDD`` strap lies 10.8 um above the block's south edge
+and each ``VSS`` strap 10.8 um above its ``VDD`` strap. Every crossing of an
+M8 strap with an M7 strap of its net is a feed point, and the block's drop
+analysis is fed at exactly these points.
+
+Static IR drop is a shared budget. The limit of 2% per rail applies to the
+sum of the top's drop and the block's, and we split it evenly: the block is
+signed off at 1% per rail, measured from the feed points, and the top keeps
+1% down to them. Each SRAM is counted at 1.5 mW at full rate.
 
 Clocks and resets
 -----------------

@@ -1,4 +1,4 @@
-include = "signoff/hpe.limits.toml"
+include = ["signoff/hpe.limits.toml", "signoff/hpe_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# DROP BUDGET
+# The block's half of the 2% per rail, the top keeping the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
