@@ -4,9 +4,14 @@ set memories {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeram_256x128}
 
 # LIBERTY
 # Setup is closed at SS and hold at SS and FF. The memories have a typical
-# view only, which stands in both corners.
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
+# view only, which stands in every corner. A script that needs other corners
+# sets kit_corners (slow, typical, fast) before sourcing this file.
+if {![info exists kit_corners]} {
+  set kit_corners {slow fast}
+}
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+  set code [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz

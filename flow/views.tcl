@@ -1,0 +1,72 @@
+source flow/settings.tcl
+set build $::env(BUILD_DIR)
+set views $build/views
+
+# CORNER
+# Each timing model is written in a session that holds its corner alone,
+# since with several corners loaded the fast model takes some of the slow
+# corner's figures. VIEW_CORNER=none writes the views that have no corner.
+set corner_names {SS slow TT typical FF fast}
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
+if {$view_corner ne "none" && ![dict exists $corner_names $view_corner]} {
+  error "views: VIEW_CORNER is '$view_corner', not one of none [dict keys $corner_names]"
+}
+
+read_db $build/route/hpe.odb
+if {$view_corner ne "none"} {
+  set kit_corners [dict get $corner_names $view_corner]
+}
+source flow/kit.tcl
+file mkdir $views
+
+# PARASITICS
+# The routed run extracts one SPEF, which serves every corner. Without it
+# the wires are estimated from placement, as after the clock tree.
+set spef $build/route/hpe.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  utl::report "views: parasitics from $spef"
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  utl::warn FLW 1 "views: no $spef, parasitics estimated from placement"
+}
+set clock_tree_built 1
+
+if {$view_corner eq "none"} {
+  # ABSTRACT, NETLIST AND CONSTRAINTS
+  read_sdc constraints/hpe_func.sdc
+  write_abstract_lef -bloat_occupied_layers $views/hpe.lef
+  write_verilog -remove_cells $filler_cells $views/hpe.v
+  write_sdc $views/hpe.sdc
+} else {
+  # CONSTRAINTS WITHOUT DRIVING CELLS
+  # write_timing_model would count the inputs' driving cell into every arc
+  # from a port, so the model is made from a copy of the constraints without
+  # set_driving_cell.
+  set original [open constraints/hpe_func.sdc]
+  set lines [split [read $original] "\n"]
+  close $original
+  set kept [list "set clock_tree_built 1"]
+  set dropped 0
+  set continued 0
+  foreach line $lines {
+    if {$continued || [regexp {^\s*set_driving_cell\s} $line]} {
+      set continued [string match {*\\} $line]
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set filtered [open $views/timing_model.sdc w]
+  puts -nonewline $filtered [join $kept "\n"]
+  close $filtered
+  utl::report "views: $dropped set_driving_cell lines left out of $views/timing_model.sdc"
+  read_sdc $views/timing_model.sdc
+
+  # TIMING MODEL
+  set corner [dict get $corner_names $view_corner]
+  write_timing_model -corner $corner -library_name hpe_$view_corner -cell_name hpe $views/hpe_$view_corner.lib
+  report_worst_slack -max
+  report_worst_slack -min
+}
