@@ -20,6 +20,9 @@ define layout_script
 endef
 
 # SIMULATION
+# Layout netlists run without the cells' timing blocks.
+GATE_OPTIONS = -nospecify
+
 # $(1): file list, $(2): top, $(3): seed, $(4): plusargs, $(5): log.
 define simulate
 	poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) $(4) > $(5) 2>&1
