@@ -9,8 +9,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
-  equivalence equivalence-placed sim versions model bench mutants early check-slack check-slvt check-slvt-bad \
-  reset-x num-cores flow-table-tests ci check-route check-route-bad power-sources FORCE
+  equivalence equivalence-placed equivalence-routed sim versions model bench mutants early check-slvt check-slvt-bad \
+ reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad check-route check-route-bad power-sources FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
@@ -19,9 +19,9 @@ place: $(BUILD)/place/hpe.odb
 cts: $(BUILD)/cts/hpe.odb
 route: $(BUILD)/route/hpe.odb
 
-signoff:
-	@echo "$@: not part of the flow yet" >&2
-	@false
+# The whole sign-off run and the own scripts, from the GDS and the views
+signoff: gds views
+	bash scripts/signoff.sh $(THREADS)
 
 # CONTENT STAMPS
 # Each stage keeps the checksums of its inputs and settings in a stamp that
@@ -150,10 +150,57 @@ equivalence-placed: $(BUILD)/place/hpe.odb
 	python3 scripts/drop_scan_outputs.py $(BUILD)/place/hpe.v $(BUILD)/equivalence_placed/net.v
 	$(call equivalence,$(realpath $(BUILD))/equivalence_placed/work,$(abspath $(BUILD)/equivalence_placed/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
 
+# The routed netlist, the same way
+equivalence-routed: $(BUILD)/route/hpe.odb
+	mkdir -p $(BUILD)/equivalence_routed
+	python3 scripts/drop_scan_outputs.py $(BUILD)/route/hpe.v $(BUILD)/equivalence_routed/net.v
+	$(call equivalence,$(realpath $(BUILD))/equivalence_routed/work,$(abspath $(BUILD)/equivalence_routed/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
+
 sim:
 	mkdir -p $(BUILD)/sim
 	printf '%s\n' $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+# SCAN SHIFT
+# Every chain of a layout netlist is traced and then flushed in shift mode.
+NETLIST ?= $(BUILD)/route/hpe.v
+SCAN_SHIFT = $(BUILD)/scan_shift
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS = $(foreach vt,R L SL,$(SCAN_SHIFT)/cells_$(vt).v)
+SCAN_BENCH = tests/scan_shift/hpe_scan_shift_tb.sv
+
+# The kit models every cell as RVT only, so each threshold gets a renamed copy,
+# less the clock gate that the project models itself. The scan flops get 50 ps
+# from clock to QN. Without it, a simulator may let a flop deep in the clock
+# tree take its neighbour's new value, and a chain would look one stage short.
+$(SCAN_SHIFT)/cells_%.v: $(wildcard $(CELL_MODELS)/*.v)
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/buf (QN, int_fwire_IQN);/buf #0.05 (QN, int_fwire_IQN);/' \
+	  -e '/^module ICGx1_ASAP7_75t_L /,/^endmodule/d' $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v > $@
+
+scan-shift: $(NETLIST) $(SCAN_CELLS)
+	python3 scripts/scan_chains.py $(NETLIST) $(SCAN_SHIFT)/hpe_scan_chains_pkg.sv
+	printf '%s\n' $(SCAN_CELLS) $(MODELS) $(NETLIST) $(SCAN_SHIFT)/hpe_scan_chains_pkg.sv $(SCAN_BENCH) > $(SCAN_SHIFT)/files.f
+	$(call simulate,$(SCAN_SHIFT)/files.f,hpe_scan_shift_tb,$(SEED),$(GATE_OPTIONS),$(SCAN_SHIFT)/run.log)
+	grep "^PASS chain\|^FAIL chain\|^SCAN SHIFT" $(SCAN_SHIFT)/run.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT)/run.log
+
+# One flop of the placed netlist loses its stitch (tests/cases/scan_shift_bad.sed).
+# The trace must stop at it, and the shift, with the chains of the good netlist,
+# must fail on one chain.
+scan-shift-bad: $(BUILD)/place/hpe.v $(SCAN_CELLS)
+	mkdir -p $(SCAN_SHIFT)/bad
+	sed -f tests/cases/scan_shift_bad.sed $< > $(SCAN_SHIFT)/bad/hpe.v
+	! cmp -s $< $(SCAN_SHIFT)/bad/hpe.v
+	! python3 scripts/scan_chains.py $(SCAN_SHIFT)/bad/hpe.v > $(SCAN_SHIFT)/bad/chains.log
+	grep "^FAIL scan chains: chain [0-7] stops after [0-9]* flops" $(SCAN_SHIFT)/bad/chains.log
+	python3 scripts/scan_chains.py $< $(SCAN_SHIFT)/bad/hpe_scan_chains_pkg.sv > /dev/null
+	printf '%s\n' $(SCAN_CELLS) $(MODELS) $(SCAN_SHIFT)/bad/hpe.v $(SCAN_SHIFT)/bad/hpe_scan_chains_pkg.sv \
+	  $(SCAN_BENCH) > $(SCAN_SHIFT)/bad/files.f
+	! $(call simulate,$(SCAN_SHIFT)/bad/files.f,hpe_scan_shift_tb,$(SEED),$(GATE_OPTIONS),$(SCAN_SHIFT)/bad/run.log)
+	! grep -q "^SCAN SHIFT PASS" $(SCAN_SHIFT)/bad/run.log
+	test "$$(grep -c '^FAIL chain' $(SCAN_SHIFT)/bad/run.log)" -eq 1
+	grep "^FAIL chain" $(SCAN_SHIFT)/bad/run.log
 
 # VERSIONS
 versions:
@@ -166,17 +213,14 @@ model:
 
 # SIGN-OFF GROUPS FOR CI
 bench:
-	signoff run signoff/hpe.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/bench
+	signoff run signoff/hpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 early: $(BUILD)/place/hpe.odb
 	signoff run signoff/hpe.toml --early $(BUILD)/place/hpe.def --out build/signoff/early
 
 # OWN CHECKS
-check-slvt: $(BUILD)/place/hpe.odb
-	python3 scripts/check_slvt.py $(BUILD)/place/hpe.def
-
-check-slack: $(BUILD)/place/hpe.odb
-	python3 scripts/check_slack.py $(BUILD)/place/place.log signoff/pending placed_setup_slack
+check-slvt: $(BUILD)/route/hpe.odb
+	python3 scripts/check_slvt.py $(BUILD)/route/hpe.def
 
 check-slvt-bad:
 	@! python3 scripts/check_slvt.py tests/cases/slvt_bad.def

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work. Each
 finding below is given with the case that fails, the fix now in the
 specification, and the test or run that covers it. DR-13 to DR-16 came from a
-second reading of the plan.
+second reading of the plan. DR-17 came from the first global route, and the
+floorplan that answers it was reviewed again (DR-18 on).
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +161,15 @@ second reading of the plan.
        beat.
      - Bench run with ``rst_n`` asserted mid-header, with neighbour models
        that follow this rule.
+   * - DR-17
+     - The core memories stood back to back in the middle of the centre, from
+       the north edge down to 41 um. Over that wall M6 was the only
+       horizontal layer, and 2,625 nets between the two halves of the centre
+       (every core talks to banks on both sides) needed it. The first global
+       route overflowed by 16,532 tracks in a band 30 um wide.
+     - high
+     - Each flank holds a column of core memories in front of its inner bank
+       column, facing the centre, which is then free of macros. M6 straps
+       every 10.8 um, and global routing keeps 90% of M6.
+     - Global route of each layout run, with its congestion count and map in
+       runs/.

@@ -209,20 +209,38 @@ standard cells, taps and macros fill 60% of the core. With the estimate of
 * West region: ingress registers at the west pins, extractor windows and
   shifter, the parse-graph SRAM, and the delay buffer in the south-west
   corner with its pins facing east.
-* Flow-table column pairs, one each side of the centre: two columns of two
-  stacked banks, flush with the north edge, leaving a strip of about 30 um
-  along the south. The inner column faces the centre; the outer column faces
-  a channel of about 10 um between the columns that holds only wires,
-  buffers and pin-side hold cells. Macros stay in R0 or MY so that their M4
-  pins stay on a vertical edge.
-* Centre: bank nodes along both edges, the cores in two columns with each
-  core's imem and dmem stacked on its inner side, pins facing the core.
+* Flanks, one each side of the centre. Each holds a flow-table pair (two
+  columns of two stacked banks, flush with the north edge) and, in front of
+  its inner column, a column of core memories: the first half of the cores
+  on the west flank and the rest on the east, each core's imem above its
+  dmem. The outer bank column faces a channel of 10 um between the bank
+  columns, which holds only wires. The inner bank column faces a gap of
+  4 um behind the core memories, where its pins rise to M6. The core
+  memories face the centre. Stacked memories stand 0.96 um apart (20 M4
+  tracks), so that a pin at a memory's end keeps its spacing to the next
+  memory. The flanks leave a strip of about 37 um along the south. Macros
+  stay in R0 or MY so that their M4 pins stay on a vertical edge.
+* Centre: free of macros. The bank nodes lie along both edges, next to the
+  core memories' pins, and the cores between them. A soft keep-out of 4 um
+  in front of the core memories leaves their pin edge to the pins and to the
+  bank buses that come down from M6.
 * East region: result buffer, modifier, edit-program SRAM and egress
   registers at the east pins.
 * South strip: ring node and bridge near the ring pins, the clock entry, scan
   ports and the header read path's wire stages.
-* Power: M1 and M2 rails, M5 and M6 straps, M7 straps as the block's supply
-  pins under the top's M8 grid. Signals use M2 to M7.
+* Power: M1 and M2 rails, M5 straps every 5.4 um, M6 and M7 straps every
+  10.8 um, the M7 straps being the block's supply pins under the top's M8
+  grid. Signals use M2 to M7.
+
+Over the flanks M1 to M4 are blocked by the macros, so M6 is the only
+horizontal layer there. Each bank's 269 wires and each core memory's wires
+cross on M6 at their own height, next to the traffic between the west and
+east regions and the centre. Global routing keeps 90% of M6 for this, and
+75% of the other layers.
+
+An earlier floorplan put the core memories back to back in the middle of the
+centre. That wall left only M6 for every wire between the two halves of the
+centre, and global routing overflowed by 16,532 tracks over it (DR-17).
 
 Timing budget
 -------------

@@ -3,42 +3,51 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
   if "$@" > build/ci/$name.log 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($((SECONDS - start)) s)" | tee build/ci/$name.result
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -15 build/ci/$name.log | sed 's/^/    /'
+    {
+      echo "FAIL $name ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
+      tail -15 build/ci/$name.log | sed 's/^/    /'
+    } | tee build/ci/$name.result
   fi
 }
 
 # FUNCTION
-step bench make bench THREADS=$threads
-step reset-x make reset-x THREADS=$threads
-step num-cores make num-cores
-step flow-table-tests make flow-table-tests THREADS=4
+# The bench, its coverage and mutants run beside the flow, on four threads.
+(
+  step bench make bench THREADS=4
+  step reset-x make reset-x THREADS=4
+  step num-cores make num-cores
+  step flow-table-tests make flow-table-tests THREADS=4
+) &
+function_group=$!
 
 # FLOW AT FULL SIZE
-step place make place THREADS=$threads
-step equivalence make equivalence-placed THREADS=$threads
+step route make route THREADS=$threads
+step check-route make check-route THREADS=$threads
+step check-route-bad make check-route-bad
+step equivalence make equivalence-routed THREADS=$threads
 step early make early
-step check-slack make check-slack
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
 step check-slvt make check-slvt
 step check-slvt-bad make check-slvt-bad
+step scan-shift make scan-shift THREADS=$threads
+step scan-shift-bad make scan-shift-bad THREADS=$threads
 
-echo "failed steps: ${failures[*]:-none}"
+wait $function_group
+
+# SUMMARY
+passed=$(grep -l "^PASS" build/ci/*.result | wc -l)
+failed=$(grep -l "^FAIL" build/ci/*.result | wc -l)
+echo "failed steps: $(grep -l "^FAIL" build/ci/*.result | xargs -r -n1 basename | sed 's/\.result$//' | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
