@@ -67,30 +67,39 @@ module hpe_ring_bridge (
 
   // Ring reset handshake
   reset_state_t ring_reset_state;
+  reset_state_t ring_reset_next;
   logic         ring_reset_again;
   logic         ring_reset_busy;
 
-  always_ff @(posedge ring_clk) begin
+  always_comb begin
+    ring_reset_next = ring_reset_state;
     case (ring_reset_state)
       RESET_IDLE: begin
         if (ring_rst_q) begin
-          ring_reset_state <= RESET_REQ;
+          ring_reset_next = RESET_REQ;
         end
       end
       RESET_REQ: begin
         if (ring_rst_ack_seen && !ring_rst_q) begin
-          ring_reset_state <= RESET_RELEASE;
+          ring_reset_next = RESET_RELEASE;
         end
       end
       RESET_RELEASE: begin
         if (!ring_rst_ack_seen) begin
-          ring_reset_state <= (ring_reset_again || ring_rst_q) ? RESET_REQ : RESET_IDLE;
+          ring_reset_next = (ring_reset_again || ring_rst_q) ? RESET_REQ : RESET_IDLE;
         end
       end
       default: begin
-        ring_reset_state <= RESET_REQ;
+        ring_reset_next = RESET_REQ;
       end
     endcase
+  end
+
+  // The request crosses to the engine straight from a flop, so that no
+  // decoding glitch reaches the synchronizer.
+  always_ff @(posedge ring_clk) begin
+    ring_reset_state <= ring_reset_next;
+    ring_rst_req     <= ring_reset_next == RESET_REQ;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -101,7 +110,6 @@ module hpe_ring_bridge (
     end
   end
 
-  assign ring_rst_req    = ring_reset_state == RESET_REQ;
   assign ring_reset_busy = ring_reset_state != RESET_IDLE;
 
   // Engine reset seen from the ring. engine_in_reset is also the
@@ -194,6 +202,7 @@ module hpe_ring_bridge (
 
   always_ff @(posedge clk) begin
     eng_reset_state <= eng_reset_next;
+    eng_rst_req     <= eng_reset_next == RESET_REQ;
     bridge_rst      <= rst || eng_reset_next != RESET_IDLE;
     if (eng_reset_state != RESET_RELEASE) begin
       eng_reset_again <= 1'b0;
@@ -202,8 +211,7 @@ module hpe_ring_bridge (
     end
   end
 
-  assign eng_rst_req = eng_reset_state == RESET_REQ;
-  assign eng_reset   = rst || bridge_rst;
+  assign eng_reset = rst || bridge_rst;
 
   // Commands
   typedef enum logic [1:0] {

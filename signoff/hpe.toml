@@ -43,6 +43,28 @@ model = ["macros/fakeram7_256x32.v"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain before use as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ring_req", "u_ring_bridge.ring_rst_req", "u_ring_bridge.engine_in_reset", "u_ring_bridge.eng_ack", "u_ring_bridge.eng_rst_req", "u_ring_bridge.ring_rst_ack"]
+reason = "request, acknowledge and reset flags of the ring bridge's handshake, each a flop into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.cmd_we_q", "u_ring_bridge.cmd_addr_q", "u_ring_bridge.cmd_wdata_q"]
+reason = "command payload, held while the request is up; the engine side takes it when it first sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.eng_rsp_err", "u_ring_bridge.eng_rsp_rdata"]
+reason = "response payload, held while the acknowledge is up; the ring side takes it on the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
