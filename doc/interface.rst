@@ -109,7 +109,12 @@ Ports
      - in, out
      - 8, 8
      - clk / ring_clk
-     - Scan chains 0 to 7; ``scan_out`` is tied low in the RTL
+     - Scan chains 0 to 7 (see below)
+
+Each ``scan_out`` bit is the inverted output of its chain's last flip-flop,
+in every mode. It is meaningful only in shift mode, and its value is free
+while ``scan_en`` is low. The RTL ties
+``scan_out`` low, because the chains are stitched in the layout.
 
 All outputs come straight from flip-flops. ``out_tdata``, ``out_tkeep``,
 ``out_tlast`` and ``out_meta`` are zero while ``out_tvalid`` is low.

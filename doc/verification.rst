@@ -221,7 +221,13 @@ aim for.
 Not checked
 -----------
 
-* Scan: ``scan_en`` is held low and ``scan_out`` is only checked to be zero.
+* Scan: ``scan_en`` is held low and ``scan_out`` is not checked. The bench
+  used to require ``scan_out`` to be zero, which holds only before the chains
+  are stitched. The first simulation of the final netlist (sign-off
+  ``gatesim``) failed on it in every run, and the specification now leaves
+  ``scan_out`` free while ``scan_en`` is low. The chains themselves are
+  checked by the scan shift simulation of the layout netlist (``make
+  scan-shift``).
 * Bytes of the last output beat beyond ``out_tkeep``.
 * The fields of a response flit other than ``node``, ``resp``, ``err``,
   ``tag`` and ``data``.
