@@ -10,8 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift is off in functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift is off in functional operation. The layout flow sets
+# scan_en_free, so that the scan_en tree is repaired for slew and the shift
+# paths for hold.
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

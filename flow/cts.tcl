@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/place/hpe.odb
 source flow/kit.tcl
+set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

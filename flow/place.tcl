@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/floorplan/hpe.odb
 source flow/kit.tcl
+set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 source flow/scan.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -19,10 +20,9 @@ scan_stitch $scan_chains $ring_chain
 source flow/pins.tcl
 
 # PORT BUFFERS
-# scan_en is under case analysis in the constraints, so it gets its buffer by
-# name, and repair then builds its tree.
+# scan_en is left free of its case analysis here, so it gets its port buffer
+# like the other inputs, and repair then builds its tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_tree
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

@@ -4,6 +4,7 @@ set build $::env(BUILD_DIR)
 read_db $build/cts/hpe.odb
 source flow/kit.tcl
 set clock_tree_built 1
+set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
