@@ -10,7 +10,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
   equivalence equivalence-placed equivalence-routed sim versions model bench mutants early check-slvt check-slvt-bad \
- reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad check-route check-route-bad power-sources FORCE
+ reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad clock-report clock-report-bad check-route check-route-bad power-sources FORCE
 
 # STAGES
 synth: $(BUILD)/synth/hpe.v
@@ -225,6 +225,30 @@ check-slvt: $(BUILD)/route/hpe.odb
 check-slvt-bad:
 	@! python3 scripts/check_slvt.py tests/cases/slvt_bad.def
 	@python3 scripts/check_slvt.py tests/cases/slvt_bad.def | grep -q "^FAIL slvt: 2 of 3 cells"
+
+# CLOCK REPORT
+# Insertion delay at the port registers, the memories and all registers of
+# each clock, one corner to a session.
+ROUTED_CLOCKS = CLOCK_DB=$(BUILD)/route/hpe.odb CLOCK_SPEF=$(BUILD)/route/hpe.spef CLOCK_OUT=$(BUILD)/clock_report
+
+clock-report: $(BUILD)/route/hpe.odb
+	mkdir -p $(BUILD)/clock_report
+	CLOCK_CORNER=slow $(ROUTED_CLOCKS) $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report/slow.log) \
+	  || { grep "^FAIL" $(BUILD)/clock_report/slow.log; false; }
+	CLOCK_CORNER=fast $(ROUTED_CLOCKS) $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report/fast.log) \
+	  || { grep "^FAIL" $(BUILD)/clock_report/fast.log; false; }
+	grep -h "^PASS" $(BUILD)/clock_report/slow.log $(BUILD)/clock_report/fast.log
+
+# A skew bound of 1 ps on the placed tree and a missing SPEF must each fail.
+clock-report-bad: $(BUILD)/cts/hpe.odb
+	@mkdir -p $(BUILD)/clock_report_bad
+	@! CLOCK_CORNER=slow CLOCK_MAX_SKEW=1 CLOCK_DB=$(BUILD)/cts/hpe.odb CLOCK_OUT=$(BUILD)/clock_report_bad \
+	  $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report_bad/skew.log)
+	@grep -q "^FAIL skew: clk port registers .* over 1 ps at slow" $(BUILD)/clock_report_bad/skew.log
+	@! CLOCK_CORNER=slow CLOCK_DB=$(BUILD)/cts/hpe.odb CLOCK_SPEF=$(BUILD)/clock_report_bad/none.spef \
+	  CLOCK_OUT=$(BUILD)/clock_report_bad $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report_bad/spef.log)
+	@grep -q "^FAIL inputs: .*none.spef missing" $(BUILD)/clock_report_bad/spef.log
+	@grep -h "^FAIL" $(BUILD)/clock_report_bad/skew.log $(BUILD)/clock_report_bad/spef.log
 
 # Flow checks on the routed database: every endpoint constrained and every
 # constraint matched in both modes, legal macros, connected supplies, routed
