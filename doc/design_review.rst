@@ -173,3 +173,28 @@ floorplan that answers it was reviewed again (DR-18 on).
        every 10.8 um, and global routing keeps 90% of M6.
      - Global route of each layout run, with its congestion count and map in
        runs/.
+   * - DR-19
+     - At five cores the west column would need six core memories, 256 um
+       of height in a core of about 201 um. The floorplan script put the
+       overflow in a second column inside the centre, against the plan.
+     - medium
+     - The core count is fixed at four with the RTL. The script stops with
+       an error when a column doesn't fit, and each side's keep-out follows
+       its own memory count. Another core count needs a new floorplan.
+     - Floorplan stage (the error), and the floorplan check in CI.
+   * - DR-20
+     - From the registers in the specification, the centre was estimated at
+       66% cell density against 36% and 38% in the west and east regions, so
+       that the placer would push core and bank-node cells over the flanks.
+     - medium
+     - None needed: the first placement of the full netlist puts 8,398 um2
+       of cells in the centre (56% of it), 4,406 um2 in the west region
+       (56% of its rows) and 3,883 um2 in the east region (59%).
+     - Placement of the CI flow; region areas in runs/routing.rst.
+   * - DR-21
+     - The plan gave the south strip as about 37 um for every case, while it
+       is the core height less the stacked columns.
+     - low
+     - The plan derives it: 38.4 um under the banks and 36.5 um under the
+       core memories at the frozen outline.
+     - Floorplan report.

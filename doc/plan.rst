@@ -202,9 +202,14 @@ Floorplan
 ---------
 
 The outline is a 1.3:1 rectangle, longer east to west, sized so that
-standard cells, taps and macros fill 60% of the core. With the estimate of
-14,600 um2 of cells and 16,324 um2 of macros the core is about 259 by
-199 um. The outline is fixed at RTL freeze from the frozen netlist.
+standard cells, taps and macros fill 60% of the core. The RTL was frozen at
+commit 0492fa8. Its netlist, with every flop counted as the scan flop that
+replaces it, has 16,941 um2 of standard cells and 16,323 um2 of macros.
+With the taps, 60% gives a core of 269.136 by 207.36 um (55,808 um2), in
+whole sites and in whole steps of both the row height and the memories' M4
+pin pitch. With a margin of 2.16 um the die is 273.456 by 211.68 um
+(57,885 um2). The floorplan script still computes the outline from the
+netlist and reports it beside the frozen one.
 
 * West region: ingress registers at the west pins, extractor windows and
   shifter, the parse-graph SRAM, and the delay buffer in the south-west
@@ -218,7 +223,9 @@ standard cells, taps and macros fill 60% of the core. With the estimate of
   4 um behind the core memories, where its pins rise to M6. The core
   memories face the centre. Stacked memories stand 0.96 um apart (20 M4
   tracks), so that a pin at a memory's end keeps its spacing to the next
-  memory. The flanks leave a strip of about 37 um along the south. Macros
+  memory. Below the flanks a strip runs along the south edge: the core
+  height less 168.96 um under the banks (38.4 um) and less 170.88 um under
+  the core memories (36.5 um). Macros
   stay in R0 or MY so that their M4 pins stay on a vertical edge.
 * Centre: free of macros. The bank nodes lie along both edges, next to the
   core memories' pins, and the cores between them. A soft keep-out of 4 um

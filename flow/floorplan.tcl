@@ -13,6 +13,7 @@ foreach memory {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeram_256x128}
 source flow/kit.tcl
 read_verilog $build/synth/hpe.v
 link_design hpe
+set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 source flow/scan.tcl
 
@@ -63,11 +64,18 @@ set pitch_dbu [[[ord::get_db_tech] findLayer M4] getPitch]
 set height_step [microns [expr {$rows_dbu * $pitch_dbu / [gcd $rows_dbu $pitch_dbu]}]]
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $height_step) * $height_step}]
+utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, outline for %.0f%% %.2f x %.2f um" \
+  $cell_area $macro_area [expr {100 * $core_utilization}] $width $height]
+
+# The outline was fixed at RTL freeze from the frozen netlist, as computed
+# above.
+set width $frozen_core_width
+set height $frozen_core_height
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]] \
   -core_area [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
-utl::report [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $width $height]
+utl::report [format "floorplan: core %.2f x %.2f um" $width $height]
 
 # MACROS
 # Memories are found by their master and the module that holds them.
@@ -145,8 +153,7 @@ foreach x [list [expr {$west + $macro_halo + $bank_width}] [expr {$east_inner + 
 # with their pins facing the centre. The first half of the cores use the west
 # column and the rest the east column, each core's imem above its dmem. The
 # centre is then free of macros, so that the crossbar and the header fields
-# cross it on every layer. Memories that don't fit the core's height start a
-# second column further in.
+# cross it on every layer.
 set cores {}
 foreach inst [dict get $memory_insts fakeram7_256x32] {
   if {![regexp {g_core\\?\[([0-9]+)\\?\]} [$inst getName] -> core] || ![regexp {(imem|dmem)} [$inst getName] -> role]} {
@@ -157,22 +164,21 @@ foreach inst [dict get $memory_insts fakeram7_256x32] {
 set core_count [dict size $cores]
 set west_count [expr {($core_count + 1) / 2}]
 set memory_step [expr {$memory_height + $macro_stack_gap}]
-set column_rows [expr {int(($height + $macro_stack_gap) / $memory_step)}]
+if {2 * $west_count * $memory_step - $macro_stack_gap > $height} {
+  error "floorplan: [expr {2 * $west_count}] core memories don't fit one column of the core's height"
+}
 foreach core [lsort -integer [dict keys $cores]] {
   set west_side [expr {$core < $west_count}]
   set slot [expr {$west_side ? $core : $core - $west_count}]
   foreach role {imem dmem} row [list [expr {2 * $slot}] [expr {2 * $slot + 1}]] {
-    set depth [expr {$row / $column_rows}]
-    set y [expr {$height - ($row % $column_rows) * $memory_step - $memory_height}]
-    set step [expr {$depth * ($memory_width + 2 * $macro_halo)}]
+    set y [expr {$height - $row * $memory_step - $memory_height}]
     if {$west_side} {
-      place_memory [dict get $cores $core $role] [expr {$centre_west - $memory_width + $step}] $y MY
+      place_memory [dict get $cores $core $role] [expr {$centre_west - $memory_width}] $y MY
     } else {
-      place_memory [dict get $cores $core $role] [expr {$centre_east - $step}] $y R0
+      place_memory [dict get $cores $core $role] $centre_east $y R0
     }
   }
 }
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -195,9 +201,9 @@ foreach channel $channels {
 # The gcells at the core memories' pin edge take their pins and the bank
 # wires that come down from M6. A strip there, twice the halo wide, is kept
 # clear by the global placer. It is soft, since the rows' end caps lie in it.
-set column_bottom [expr {$height - min(2 * $west_count, $column_rows) * $memory_step + $macro_stack_gap}]
-foreach x1 [list $centre_west [expr {$centre_east - 2 * $macro_halo}]] {
-  [keep_out $x1 $column_bottom [expr {$x1 + 2 * $macro_halo}] $height] setSoft
+foreach x1 [list $centre_west [expr {$centre_east - 2 * $macro_halo}]] count [list $west_count [expr {$core_count - $west_count}]] {
+  set bottom [expr {$height - 2 * $count * $memory_step + $macro_stack_gap}]
+  [keep_out $x1 $bottom [expr {$x1 + 2 * $macro_halo}] $height] setSoft
 }
 
 # ROWS AND TAPS

@@ -1,6 +1,8 @@
 # FLOORPLAN
 set core_utilization 0.60
 set core_aspect 1.3
+set frozen_core_width 269.136 ;# um, at RTL freeze
+set frozen_core_height 207.36
 set core_margin 2.16
 set macro_halo 2.0
 set macro_stack_gap 0.96 ;# um, 20 M4 tracks, so that pins at a memory's end keep their spacing
