@@ -2,8 +2,10 @@ Runs
 ====
 
 One row per run that decided something. Slack is setup at SS with 5% OCV
-and 25 ps uncertainty, ideal clocks; hold is at FF before any hold repair.
-Area includes the 19 macros (16,324 um2).
+and 25 ps uncertainty, and hold is at FF. Placement rows have ideal clocks
+and hold before repair; later rows have the built tree, hold after repair,
+and for routed rows the routing stage's own extraction. Area includes the
+19 macros (16,324 um2).
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +70,23 @@ Area includes the 19 macros (16,324 um2).
      - 
      - 
      - ``clock_tree_global_route.rst``
+   * - Core memories on the flanks, first detailed route
+     - 0492fa8
+     - detailed route
+     - +15.3
+     - 0.0
+     - +8.2
+     - 8 tracks
+     - 0
+     - 37,069
+     - ``routing.rst``
+   * - scan_en free in the flow, frozen outline
+     - 76336c1
+     - detailed route
+     - +23.9
+     - 0.0
+     - +8.9
+     - 5 tracks
+     - 0
+     - 37,262
+     - ``routing.rst``

@@ -2,10 +2,13 @@ include = ["signoff/hpe.limits.toml", "signoff/hpe_power.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/hpe"
+
 [files]
-synth = "build/hpe/synth/hpe.v"
-def = "build/hpe/final/hpe.def"
-gds = "build/hpe/final/hpe.gds"
+synth = "$build/synth/hpe.v"
+def = "$build/final/hpe.def"
+gds = "$build/final/hpe.gds"
 
 # MODES
 [[mode]]
