@@ -120,8 +120,18 @@ foreach inst $macros {
 
 # KEEP-OUTS
 # The channels between bank columns hold only buffers, inverters and taps.
+# The soft strips at the core memories' pin edge only steer the global
+# placer, so their cells are counted and not judged.
 set channels 0
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    set cells [cells_in $box]
+    set buffers [llength [lmap inst $cells { expr {[regexp {^(BUF|INV|HB|CKINV|TAPCELL)} [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+    puts [format "INFO keep-outs: soft strip at %.1f um holds %d cells, %d of them buffers, inverters or taps" \
+      [expr {[$box xMin] / $dbu}] [llength $cells] $buffers]
+    continue
+  }
   incr channels
   set box [$blockage getBBox]
   set others {}
