@@ -275,7 +275,7 @@ check-route-bad:
 # Feed points of the drop analysis, where the top's M8 straps cross the
 # block's M7 straps (pitch and offset as in doc/integration.rst)
 power-sources: $(BUILD)/route/hpe.odb
-	python3 scripts/power_sources.py $(BUILD)/route/hpe.def signoff/hpe_power.toml --pitch 21.6 --offset 10.8
+	python3 scripts/power_sources.py $(BUILD)/route/hpe.def signoff/hpe_power.toml --pitch 21.6 --offset 3.2
 
 reset-x:
 	mkdir -p $(BUILD)/reset_x

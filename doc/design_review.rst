@@ -173,6 +173,20 @@ floorplan that answers it was reviewed again (DR-18 on).
        every 10.8 um, and global routing keeps 90% of M6.
      - Global route of each layout run, with its congestion count and map in
        runs/.
+   * - DR-18
+     - The block's share of the drop is 1% (7 mV at 0.7 V). A resistive
+       model of the M5 to M7 straps, fed where the top's M8 straps cross
+       the M7 straps, put the edit-program SRAM in the north-east corner at
+       7.1 mV from the SRAMs' 1.5 mW alone.
+     - high
+     - Open. Sign-off's drop analysis of the routed block (76336c1) gives
+       13.3 mV (1.90%) at the two corner SRAMs and 9 to 10 mV at every core
+       memory, while standard cells see at most 5.0 mV. The feed rows
+       already lie within 6.5 um of the north edge at the frozen outline, so
+       a shift of the M8 straps would not help. The memories need more
+       strap metal from their M4 bars up to M7.
+     - Sign-off ``ir`` and the goal on ``ir_drop_pct``; listed in
+       signoff/pending.
    * - DR-19
      - At five cores the west column would need six core memories, 256 um
        of height in a core of about 201 um. The floorplan script put the

@@ -29,8 +29,10 @@ The block's supply pins are its M7 straps for ``VDD`` and ``VSS``, each net
 at a pitch of 10.8 um. The block's grid below (M1 and M2 rails, M5 and M6
 straps) is complete on its own. The top connects the M7 straps from its M8
 straps, which run east to west with one ``VDD`` and one ``VSS`` strap in every
-21.6 um. The first ``VDD`` strap lies 10.8 um above the block's south edge
-and each ``VSS`` strap 10.8 um above its ``VDD`` strap. Every crossing of an
+21.6 um. The first ``VDD`` strap lies 3.2 um above the block's south edge
+and each ``VSS`` strap 10.8 um above its ``VDD`` strap, so that the last
+``VSS`` strap lies 3.28 um below the north edge and both north corners,
+where the parse-graph and edit-program SRAMs sit, are fed from both sides. Every crossing of an
 M8 strap with an M7 strap of its net is a feed point, and the block's drop
 analysis is fed at exactly these points.
 

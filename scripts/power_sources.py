@@ -44,7 +44,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--layer", default="M7")
     parser.add_argument("--pitch", type=float, required=True, help="um between straps of one net")
-    parser.add_argument("--offset", type=float, required=True, help="um from the die's south edge to the first VDD strap")
+    parser.add_argument("--offset", type=float, required=True, help="um from the die's south edge to a VDD strap")
     args = parser.parse_args()
 
     units, straps = read_straps(args.def_path, args.layer)
@@ -58,7 +58,7 @@ def main():
             sys.exit(f"power_sources: no {args.layer} straps on {net}")
         points = []
         for x, y1, y2 in sorted(straps[net]):
-            y = args.offset + shift
+            y = (args.offset + shift) % args.pitch
             while y * units <= y2:
                 if y * units >= y1:
                     points.append(f'["{args.layer}", {x / units:.3f}, {y:.3f}]')
