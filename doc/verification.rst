@@ -206,11 +206,14 @@ Figure                      Value
 ``cycles`` (whole run)      73,881
 ==========================  =========
 
-The six runs take about 20 s of simulation in the sign-off tool's build, at
+The seven runs take about 30 s of simulation in the sign-off tool's build, at
 8 to 15 us of simulated time per second (10,000 to 18,000 ``clk`` cycles),
 and the build takes about three minutes. About a third of the simulation
 time goes into the extractor's field shifter. The runs reach 99.0% of the
-RTL's lines and 98.4% of its branches (sign-off coverage check). With the
+RTL's lines and 98.4% of its branches (sign-off coverage check, in CI since
+RTL freeze). All seven runs pass on the synthesized and the routed netlist,
+from three random starts and from all ones (sign-off ``gatesim`` on the
+build of commit 76336c1). With the
 ``programs`` run the bench catches 27 of 30 mutants and 19 of 20 in control
 logic. Of the survivors of the first draw, two cannot show at the ports
 (``next_cut`` on a walk that ends before the take, and a skipped header's
