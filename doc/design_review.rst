@@ -179,12 +179,13 @@ floorplan that answers it was reviewed again (DR-18 on).
        the M7 straps, put the edit-program SRAM in the north-east corner at
        7.1 mV from the SRAMs' 1.5 mW alone.
      - high
-     - Open. Sign-off's drop analysis of the routed block (76336c1) gives
-       13.3 mV (1.90%) at the two corner SRAMs and 9 to 10 mV at every core
-       memory, while standard cells see at most 5.0 mV. The feed rows
-       already lie within 6.5 um of the north edge at the frozen outline, so
-       a shift of the M8 straps would not help. The memories need more
-       strap metal from their M4 bars up to M7.
+     - Open. Sign-off's drop analysis of the routed block (76336c1) gave
+       2.29% on VSS at the edit-program SRAM, whose nearest ``VSS`` feed row
+       lay 17 um below the north edge. The top's M8 rows now alternate
+       every 10.8 um from 3.2 um to 208.4 um, which gives 1.71% (VDD) and
+       1.68% (VSS). Standard cells see at most 0.72%, and every SRAM 1.3% or
+       more: the memories need more strap metal from their M4 bars up to
+       M7.
      - Sign-off ``ir`` and the goal on ``ir_drop_pct``; listed in
        signoff/pending.
    * - DR-19

@@ -90,3 +90,13 @@ and for routed rows the routing stage's own extraction. Area includes the
      - 0
      - 37,262
      - ``routing.rst``
+   * - Whole sign-off run (sign-off's extraction, SS, TT and FF)
+     - 76336c1
+     - sign-off
+     - +29.8
+     - 0.0
+     - +8.9
+     -
+     - 0
+     - 37,092
+     - ``signoff_first.rst``

@@ -139,8 +139,29 @@ The first feed points put a ``VSS`` strap of the top's M8 grid every 21.6 um
 from 21.6 um up, so the last one lay 17 um below the north edge, over the
 corner SRAMs. The feed points now follow M8 straps placed so that rows of
 both nets alternate every 10.8 um from 3.2 um to 208.4 um, and a run of
-``power`` and ``ir`` alone on the same build gives the figures in the next
-section.
+``power`` and ``ir`` alone on the same build (48 minutes) passes the locked
+2%::
+
+    PASS  ir           2 of 2 items passed, 2872 s
+            note: static, with ideal supplies: VDD at the 250 points of power.sources; VSS at the 250 points of power.sources
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed points
+     - VDD drop
+     - VSS drop
+   * - First (``VSS`` rows from 21.6 um, 225 points)
+     - 1.90% (13.3 mV)
+     - 2.29% (16.0 mV)
+   * - Alternating every 10.8 um from 3.2 um (250 points each)
+     - 1.71%
+     - 1.68%
+
+The block's share of 1% is still missed at the SRAMs. The next step is more
+strap metal from the memories' M4 bars up to M7, and the double count of
+SRAM power in the locked table is listed with the goal in
+``signoff/pending``.
 
 Not run
 -------

@@ -7,8 +7,9 @@ read and update per-flow state in a 2,048-entry flow table, then edits the
 header (NAT, incremental IPv4 and L4 checksums) and sends it on exactly 192
 cycles after its first beat came in. It is hardened as one block, `hpe`, in
 ASAP7 at 1.2 GHz, with 19 SRAM macros. The block is **not signed off**: the
-whole sign-off run of the routed A0 database leaves the static IR drop open,
-and `signoff/pending` lists the open items with their figures.
+whole sign-off run of the routed A0 database leaves the block's share of the
+static IR drop open, and `signoff/pending` lists the open items with their
+figures.
 
 ![Routed layout](runs/layout.png)
 
@@ -29,7 +30,7 @@ whole sign-off run (`runs/signoff_first.rst`).
 | SLVT share | at most 35% of cells | 8.2% of placed cells | `make check-slvt` |
 | Utilization | 60% at the floorplan | 59.9% at the floorplan, 67% after routing | runs/routing.rst |
 | Outline | 1.3:1, fixed at RTL freeze | core 269.136 x 207.36 um, die 273.456 x 211.68 um (57,885 um2) | `doc/plan.rst` |
-| Static IR drop | 2% per rail, of which 1% is the block's share | VDD 1.90%, VSS 2.29% with the first feed points; open | runs/signoff_first.rst |
+| Static IR drop | 2% per rail, of which 1% is the block's share | VDD 1.71%, VSS 1.68%: the 2% is met, the block's 1% share is open | runs/signoff_first.rst |
 | Hold buffers (B0) | under 7% of cell area | 4.8% in A0 (12,734 buffers, 1,002 um2) | runs/routing.rst |
 
 ## Layout of the repository
