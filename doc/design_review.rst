@@ -183,9 +183,11 @@ floorplan that answers it was reviewed again (DR-18 on).
        2.29% on VSS at the edit-program SRAM, whose nearest ``VSS`` feed row
        lay 17 um below the north edge. The top's M8 rows now alternate
        every 10.8 um from 3.2 um to 208.4 um, which gives 1.71% (VDD) and
-       1.68% (VSS). Standard cells see at most 0.72%, and every SRAM 1.3% or
-       more: the memories need more strap metal from their M4 bars up to
-       M7.
+       1.68% (VSS). Standard cells see at most 0.78%. The two corner SRAMs
+       (up to 12 mV) and the eight core memories (7.7 to 8.7 mV) are over
+       1%, while the banks and the delay buffer are under it: the core
+       memories and the corner SRAMs need more strap metal from their M4
+       bars up to M7.
      - Sign-off ``ir`` and the goal on ``ir_drop_pct``; listed in
        signoff/pending.
    * - DR-19

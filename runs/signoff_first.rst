@@ -158,7 +158,10 @@ both nets alternate every 10.8 um from 3.2 um to 208.4 um, and a run of
      - 1.71%
      - 1.68%
 
-The block's share of 1% is still missed at the SRAMs. The next step is more
+The block's share of 1% (7 mV) is still missed at the two corner SRAMs (up
+to 12.0 mV) and at the eight core memories (7.7 to 8.7 mV). The flow-table
+banks and the delay buffer stay under it, and standard cells see at most
+5.5 mV. The next step is more
 strap metal from the memories' M4 bars up to M7, and the double count of
 SRAM power in the locked table is listed with the goal in
 ``signoff/pending``.
