@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
-  equivalence equivalence-placed equivalence-routed sim versions model bench mutants early check-slvt check-slvt-bad \
+  equivalence equivalence-placed equivalence-routed equivalence-b0 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad sim versions model bench mutants early check-slvt check-slvt-bad \
  reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad clock-report clock-report-bad check-route check-route-bad power-sources FORCE
 
 # STAGES
@@ -19,9 +19,15 @@ place: $(BUILD)/place/hpe.odb
 cts: $(BUILD)/cts/hpe.odb
 route: $(BUILD)/route/hpe.odb
 
-# The whole sign-off run and the own scripts, from the GDS and the views
-signoff: gds views
-	bash scripts/signoff.sh $(THREADS)
+# Whole sign-off runs of both revisions and the own scripts, from the GDS and
+# the views. RECORD=--record writes the figures to runs/signoff.csv. The
+# layout keeps THREADS, since its results depend on the thread count, and the
+# sign-off runs may take more jobs (SIGNOFF_JOBS).
+RECORD ?=
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: gds views b0-gds b0-views
+	bash scripts/signoff.sh $(SIGNOFF_JOBS) $(RECORD)
 
 # CONTENT STAMPS
 # Each stage keeps the checksums of its inputs and settings in a stamp that
@@ -109,6 +115,34 @@ $(BUILD)/views/hpe.spef: $(BUILD)/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(call layout,views) && mv $(@D)/views.log $(@D)/views_$(corner).log && ) true
 	cp $(BUILD)/route/hpe.spef $@
 
+# SECOND REVISION
+# The hold and slew change order on the first revision's routed database
+# (eco/b0.tcl), with its own GDS, views and netlist under $(BUILD)/b0.
+B0_SCRIPTS = flow/settings.tcl flow/kit.tcl eco/settings.tcl eco/b0.tcl eco/hpe_b0.sdc
+
+b0: $(BUILD)/b0/hpe.odb
+b0-gds: $(BUILD)/b0/hpe.gds
+b0-views: $(BUILD)/b0/views/hpe.spef
+
+$(BUILD)/b0/inputs.sha: $(BUILD)/route/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/route/hpe.spef constraints/hpe_func.sdc $(B0_SCRIPTS),$(LAYOUT_COMMAND))
+
+$(BUILD)/b0/hpe.odb: $(BUILD)/b0/inputs.sha
+	$(call layout_script,eco/b0.tcl,$(BUILD)/b0/b0.log)
+	grep "^b0" $(BUILD)/b0/b0.log
+
+$(BUILD)/b0/hpe.gds: $(BUILD)/b0/hpe.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=hpe -rd def_file=$(BUILD)/b0/hpe.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
+
+$(BUILD)/b0/views/inputs.sha: $(BUILD)/b0/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/b0/hpe.spef eco/hpe_b0.sdc constraints/hpe_func.sdc $(VIEWS_SCRIPTS),$(LAYOUT_COMMAND))
+
+$(BUILD)/b0/views/hpe.spef: $(BUILD)/b0/views/inputs.sha
+	mkdir -p $(@D)/logs
+	VIEW_REVISION=b0 VIEW_CORNER=none $(call layout_script,flow/views.tcl,$(@D)/logs/views_none.log)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_REVISION=b0 VIEW_CORNER=$(corner) $(call layout_script,flow/views.tcl,$(@D)/logs/views_$(corner).log) && ) true
+	cp $(BUILD)/b0/hpe.spef $@
+
 # PICTURES
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
 
@@ -150,7 +184,12 @@ equivalence-placed: $(BUILD)/place/hpe.odb
 	python3 scripts/drop_scan_outputs.py $(BUILD)/place/hpe.v $(BUILD)/equivalence_placed/net.v
 	$(call equivalence,$(realpath $(BUILD))/equivalence_placed/work,$(abspath $(BUILD)/equivalence_placed/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
 
-# The routed netlist, the same way
+# The routed netlists of both revisions, the same way
+equivalence-b0: $(BUILD)/b0/hpe.odb
+	mkdir -p $(BUILD)/equivalence_b0
+	python3 scripts/drop_scan_outputs.py $(BUILD)/b0/hpe.v $(BUILD)/equivalence_b0/net.v
+	$(call equivalence,$(realpath $(BUILD))/equivalence_b0/work,$(abspath $(BUILD)/equivalence_b0/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
+
 equivalence-routed: $(BUILD)/route/hpe.odb
 	mkdir -p $(BUILD)/equivalence_routed
 	python3 scripts/drop_scan_outputs.py $(BUILD)/route/hpe.v $(BUILD)/equivalence_routed/net.v
@@ -164,7 +203,7 @@ sim:
 # SCAN SHIFT
 # Every chain of a layout netlist is traced and then flushed in shift mode.
 NETLIST ?= $(BUILD)/route/hpe.v
-SCAN_SHIFT = $(BUILD)/scan_shift
+SCAN_SHIFT ?= $(BUILD)/scan_shift
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS = $(foreach vt,R L SL,$(SCAN_SHIFT)/cells_$(vt).v)
 SCAN_BENCH = tests/scan_shift/hpe_scan_shift_tb.sv
@@ -271,6 +310,32 @@ check-route-bad:
 	@grep -q "^FAIL func setup_slack_slow: -4.2" $(BUILD)/check_route_bad.log
 	@grep -q "^FAIL func hold_slack_slow: no figure" $(BUILD)/check_route_bad.log
 	@grep "^FAIL" $(BUILD)/check_route_bad.log
+
+# CELL CLASSES
+# Instances of the routed database by class, against the synthesized netlist
+cell-classes: $(BUILD)/route/hpe.odb
+	python3 scripts/cell_classes.py $(BUILD)/route/hpe.def --netlist $(BUILD)/synth/hpe.v
+
+# A component that no rule names must fail.
+cell-classes-bad:
+	@! python3 scripts/cell_classes.py tests/cases/cell_classes_bad.def
+	@python3 scripts/cell_classes.py tests/cases/cell_classes_bad.def | grep -q "^FAIL cell classes: no class for spare_buffer_1 (BUFx2_ASAP7_75t_R)"
+
+# Cells that the second revision adds, resizes and moves, by type, with its
+# hold-buffer and SLVT shares, against the limits of the change order
+eco-report: $(BUILD)/b0/hpe.odb
+	python3 scripts/eco_changes.py $(BUILD)/route/hpe.def $(BUILD)/b0/hpe.def --max-changed 2500 \
+	  --max-hold-share 7 --max-slvt-share 35
+
+# Too many changes, a moved clock buffer and a moved memory must each fail.
+ECO_BAD = python3 scripts/eco_changes.py tests/cases/eco_changes_start.def tests/cases/eco_changes_final.def --max-changed 2
+
+eco-report-bad:
+	@! $(ECO_BAD)
+	@$(ECO_BAD) | grep -q "^FAIL eco changes: 4 cells added or resized, limit 2"
+	@$(ECO_BAD) | grep -q "^FAIL eco changes: clock tree cell moved: clkbuf_0_clk "
+	@$(ECO_BAD) | grep -q "^FAIL eco changes: macro moved: u_flow_table"
+	@$(ECO_BAD) | grep "^FAIL"
 
 # Feed points of the drop analysis, where the top's M8 straps cross the
 # block's M7 straps (pitch and offset as in doc/integration.rst)

@@ -1,6 +1,27 @@
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
-set views $build/views
+
+# REVISION
+# The first revision's views come from the routed database. VIEW_REVISION=b0
+# takes the second revision's database, extraction and constraints instead.
+set revision [expr {[info exists ::env(VIEW_REVISION)] ? $::env(VIEW_REVISION) : "a0"}]
+switch $revision {
+  a0 {
+    set database $build/route/hpe.odb
+    set spef $build/route/hpe.spef
+    set constraints [list constraints/hpe_func.sdc]
+    set views $build/views
+  }
+  b0 {
+    set database $build/b0/hpe.odb
+    set spef $build/b0/hpe.spef
+    set constraints [list constraints/hpe_func.sdc eco/hpe_b0.sdc]
+    set views $build/b0/views
+  }
+  default {
+    error "views: VIEW_REVISION is '$revision', not a0 or b0"
+  }
+}
 
 # CORNER
 # Each timing model is written in a session that holds its corner alone,
@@ -12,7 +33,7 @@ if {$view_corner ne "none" && ![dict exists $corner_names $view_corner]} {
   error "views: VIEW_CORNER is '$view_corner', not one of none [dict keys $corner_names]"
 }
 
-read_db $build/route/hpe.odb
+read_db $database
 if {$view_corner ne "none"} {
   set kit_corners [dict get $corner_names $view_corner]
 }
@@ -22,7 +43,6 @@ file mkdir $views
 # PARASITICS
 # The routed run extracts one SPEF, which serves every corner. Without it
 # the wires are estimated from placement, as after the clock tree.
-set spef $build/route/hpe.spef
 if {[file exists $spef]} {
   read_spef $spef
   utl::report "views: parasitics from $spef"
@@ -35,7 +55,9 @@ set clock_tree_built 1
 
 if {$view_corner eq "none"} {
   # ABSTRACT, NETLIST AND CONSTRAINTS
-  read_sdc constraints/hpe_func.sdc
+  foreach file $constraints {
+    read_sdc $file
+  }
   write_abstract_lef -bloat_occupied_layers $views/hpe.lef
   write_verilog -remove_cells $filler_cells $views/hpe.v
   write_sdc $views/hpe.sdc
@@ -44,9 +66,12 @@ if {$view_corner eq "none"} {
   # write_timing_model would count the inputs' driving cell into every arc
   # from a port, so the model is made from a copy of the constraints without
   # set_driving_cell.
-  set original [open constraints/hpe_func.sdc]
-  set lines [split [read $original] "\n"]
-  close $original
+  set lines {}
+  foreach file $constraints {
+    set original [open $file]
+    lappend lines {*}[split [read $original] "\n"]
+    close $original
+  }
   set kept [list "set clock_tree_built 1"]
   set dropped 0
   set continued 0

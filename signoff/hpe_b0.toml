@@ -1,0 +1,95 @@
+include = ["signoff/hpe_b0.limits.toml", "signoff/hpe_power.toml"]
+design = "design.json"
+patience = 3
+
+[vars]
+build = "build/hpe"
+revision = "b0"
+
+[files]
+synth = "$build/synth/hpe.v"
+def = "$build/$revision/hpe.def"
+gds = "$build/$revision/hpe.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hpe_func.sdc", "eco/hpe_b0.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpe_shift.sdc", "eco/hpe_b0.sdc"]
+
+# PORTS
+# The limits give scan ports a budget in shift only. In func they carry no
+# data (scan_en is held low), and the same half-period budget keeps them
+# constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain before use as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.ring_req", "u_ring_bridge.ring_rst_req", "u_ring_bridge.engine_in_reset", "u_ring_bridge.eng_ack", "u_ring_bridge.eng_rst_req", "u_ring_bridge.ring_rst_ack"]
+reason = "request, acknowledge and reset flags of the ring bridge's handshake, each a flop into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.cmd_we_q", "u_ring_bridge.cmd_addr_q", "u_ring_bridge.cmd_wdata_q"]
+reason = "command payload, held while the request is up; the engine side takes it when it first sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.eng_rsp_err", "u_ring_bridge.eng_rsp_rdata"]
+reason = "response payload, held while the acknowledge is up; the ring side takes it on the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# DROP BUDGET
+# The block's half of the 2% per rail, the top keeping the other half
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
+# ECO
+# The second revision starts from the first one's routed layout. New and
+# resized cells are placed by legalization with every other cell locked.
+[frozen]
+start = "$build/route/hpe.def"
+keep = ["clock_tree", "placement", "logic", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "changed_cells"
+value = "cells_added + cells_resized"
+max = 2500
