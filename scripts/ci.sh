@@ -42,6 +42,15 @@ step check-slvt make check-slvt
 step check-slvt-bad make check-slvt-bad
 step scan-shift make scan-shift THREADS=$threads
 step scan-shift-bad make scan-shift-bad THREADS=$threads
+step cell-classes-bad make cell-classes-bad
+
+# SECOND REVISION
+# The hold and slew change order on the routed database, its limits and its
+# equivalence to the RTL
+step b0 make b0 THREADS=$threads
+step eco-report make eco-report
+step eco-report-bad make eco-report-bad
+step equivalence-b0 make equivalence-b0 THREADS=$threads
 
 wait $function_group
 

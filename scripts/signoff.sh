@@ -1,32 +1,47 @@
 #!/bin/bash
-# usage: scripts/signoff.sh THREADS
+# usage: scripts/signoff.sh JOBS [--record]
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
+record=${2:-}
 rm -rf build/signoff_own
 mkdir -p build/signoff_own
 failed=0
 
 # SIGN-OFF COMMAND
-# One whole run, after the views and the GDS are built.
-signoff run signoff/hpe.toml -j "$threads" --out build/signoff/hpe > build/signoff_own/signoff.log 2>&1
-verdict=$(tail -1 build/signoff_own/signoff.log)
-echo "$verdict"
-case "$verdict" in
-  "SIGNOFF PASS"*) ;;
-  *) failed=$((failed + 1)) ;;
-esac
+# One whole run for each revision, one after the other, after the GDS and
+# the views of both are built.
+for config in hpe hpe_b0; do
+  start=$SECONDS
+  signoff run signoff/$config.toml -j "$threads" $record --out build/signoff/$config \
+    > build/signoff_own/$config.log 2>&1
+  verdict=$(tail -1 build/signoff_own/$config.log)
+  echo "$config: $verdict ($((SECONDS - start)) s)"
+  case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    *) failed=$((failed + 1)) ;;
+  esac
+done
 
 # OWN SCRIPTS
-for target in scan-shift reset-x check-slvt check-floorplan clock-report; do
-  if make "$target" THREADS="$threads" > "build/signoff_own/$target.log" 2>&1; then
-    echo "PASS $target"
+own() {
+  local name=$1
+  shift
+  if "$@" > "build/signoff_own/$name.log" 2>&1; then
+    echo "PASS $name"
   else
-    echo "FAIL $target, last lines of build/signoff_own/$target.log:"
-    tail -10 "build/signoff_own/$target.log" | sed 's/^/    /'
+    echo "FAIL $name, last lines of build/signoff_own/$name.log:"
+    tail -10 "build/signoff_own/$name.log" | sed 's/^/    /'
     failed=$((failed + 1))
   fi
+}
+for target in scan-shift reset-x check-slvt check-floorplan clock-report cell-classes; do
+  own "$target" make "$target"
 done
+own scan-shift-b0 make scan-shift NETLIST=build/hpe/b0/hpe.v SCAN_SHIFT=build/hpe/scan_shift_b0
+own check-slvt-b0 python3 scripts/check_slvt.py build/hpe/b0/hpe.def
+own eco-report make eco-report
+own equivalence-b0 make equivalence-b0
 
 echo "$failed failing"
 [ "$failed" -eq 0 ]
