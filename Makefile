@@ -9,7 +9,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
-  equivalence equivalence-placed equivalence-routed equivalence-b0 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad sim versions model bench mutants early check-slvt check-slvt-bad \
+  equivalence equivalence-placed equivalence-routed equivalence-b0 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad pictures-route b0-picture worst-paths sim versions model bench mutants early check-slvt check-slvt-bad \
  reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad clock-report clock-report-bad check-route check-route-bad power-sources FORCE
 
 # STAGES
@@ -152,6 +152,40 @@ pictures: $(BUILD)/place/hpe.odb
 	PICTURE_KIND=place PICTURE_DEF=$(BUILD)/place/hpe.def PICTURE_STEM=$(abspath $(BUILD))/place \
 	  $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures.log 2>&1
 	for picture in floorplan place; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
+
+# The routed layout, its last global route's congestion, and the cells that
+# the second revision changed
+pictures-route: $(BUILD)/route/hpe.odb
+	PICTURE_KIND=route PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_STEM=$(abspath $(BUILD))/layout \
+	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/pictures_route.log 2>&1
+	PICTURE_KIND=congestion PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_MARKERS=$(abspath $(BUILD))/route/congestion.rpt \
+	  PICTURE_STEM=$(abspath $(BUILD))/congestion $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures_route.log 2>&1
+	for picture in layout congestion; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
+
+b0-picture: $(BUILD)/b0/hpe.odb
+	python3 scripts/changed_cells.py $(BUILD)/route/hpe.def $(BUILD)/b0/hpe.def $(BUILD)/b0/changed.rpt
+	PICTURE_KIND=changes PICTURE_DEF=$(BUILD)/b0/hpe.def PICTURE_MARKERS=$(abspath $(BUILD))/b0/changed.rpt \
+	  PICTURE_STEM=$(abspath $(BUILD))/b0/changes $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/b0/pictures.log 2>&1
+	convert $(BUILD)/b0/changes.png -resize 900x -colors 32 PNG8:$(BUILD)/b0/changes.png
+
+# WORST PATHS
+# Five worst setup ends at SS in func, five worst hold ends at FF in each
+# mode, the port groups' margins and the worst transition, on the parasitics
+# of a whole sign-off run (PATHS_RUN, by default the first revision's).
+PATHS_RUN ?= build/signoff/hpe
+PATHS_DATABASE ?= $(BUILD)/route/hpe.odb
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_EXTRA ?=
+
+worst-paths:
+	mkdir -p $(PATHS_DIR)
+	$(foreach run,func:SS:slow:setup func:FF:fast:hold shift:FF:fast:hold,\
+	  PATHS_DB=$(PATHS_DATABASE) PATHS_SPEF=$(PATHS_RUN)/parasitics/$(word 2,$(subst :, ,$(run))).spef \
+	  PATHS_MODE=$(word 1,$(subst :, ,$(run))) PATHS_CORNER=$(word 3,$(subst :, ,$(run))) \
+	  PATHS_CHECKS=$(word 4,$(subst :, ,$(run))) PATHS_EXTRA_SDC=$(PATHS_EXTRA) \
+	  PATHS_OUT=$(PATHS_DIR)/$(subst :,_,$(run)).tsv \
+	  $(call layout_script,scripts/worst_paths.tcl,$(PATHS_DIR)/$(subst :,_,$(run)).log) && ) true
+	cat $(PATHS_DIR)/*.tsv
 
 # CHECKS
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl

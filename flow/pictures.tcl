@@ -15,13 +15,17 @@ set height [expr {[$die yMax] / double($dbu)}]
 set margin [expr {0.03 * $width}]
 set area [list -$margin -$margin [expr {$width + $margin}] [expr {$height + $margin}]]
 
-# CONGESTION
+# MARKERS
 # The router reports each gcell over its capacity as a marker, in the form of
-# a DRC report, and the markers are drawn over the macros and pins.
-if {$::env(PICTURE_KIND) eq "congestion"} {
-  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Congestion $::env(PICTURE_MARKERS)]
+# a DRC report, and the markers are drawn over the macros and pins. The cells
+# that a change order adds or resizes are drawn the same way.
+if {$::env(PICTURE_KIND) in {congestion changes}} {
+  set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] $::env(PICTURE_KIND) $::env(PICTURE_MARKERS)]
   gui::select_marker_category $markers
   gui::set_display_controls "Instances/StdCells/*" visible false
+  if {$::env(PICTURE_KIND) eq "changes"} {
+    gui::set_display_controls "Nets/*" visible false
+  }
 }
 
 # VIEW
