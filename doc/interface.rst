@@ -293,7 +293,7 @@ Offset   Name              Acc   Contents
 0x0C     ``META_HI``       RO    ``in_meta[63:32]``
 0x10     ``CORE_INFO``     RO    [2:0] core index, [10:8] N
 0x14     ``CYCLE``         RO    cycles since offset 14 of this packet
-0x20-3C  ``RES0``-``RES7`` RW    results for the edit program
+0x20-3C  ``RES0-7``        RW    results for the edit program
 0x40     ``OMETA_LO``      RW    ``out_meta[31:0]``
 0x44     ``OMETA_HI``      RW    [23:0] ``out_meta[55:32]``; bits 31:24 read 0
 0x80     ``FT_CMD``        WO    start a flow-table request: [10:0] index,
