@@ -237,7 +237,9 @@ netlist and reports it beside the frozen one.
   ports and the header read path's wire stages.
 * Power: M1 and M2 rails, M5 straps every 5.4 um, M6 and M7 straps every
   10.8 um, the M7 straps being the block's supply pins under the top's M8
-  grid. Signals use M2 to M7.
+  grid. Over every memory the M5 straps stand every 1.08 um, so that each
+  M4 supply bar of the memory is tapped several times, and over the two
+  north-corner memories M6 straps stand every 5.4 um. Signals use M2 to M7.
 
 Over the flanks M1 to M4 are blocked by the macros, so M6 is the only
 horizontal layer there. Each bank's 269 wires and each core memory's wires
@@ -248,6 +250,70 @@ east regions and the centre. Global routing keeps 90% of M6 for this, and
 An earlier floorplan put the core memories back to back in the middle of the
 centre. That wall left only M6 for every wire between the two halves of the
 centre, and global routing overflowed by 16,532 tracks over it (DR-17).
+
+Size
+----
+
+The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
+4. The frozen RTL synthesizes to 91,281 cells (14,982 um2), and the routed
+first revision holds 134,353 (20,750 um2), taps and fill apart. The table
+is ``make cell-classes`` on the build of commit 021df40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Synthesis
+     - Layout
+     - Layout (um2)
+   * - Flops (scan flops in layout)
+     - 26,867
+     - 26,867
+     - 9,818
+   * - Clock gates
+     - 2,469
+     - 2,469
+     - 730
+   * - Other synthesized logic
+     - 61,936
+     - 59,882
+     - 6,428
+   * - Buffers of timing-driven placement
+     -
+     - 27,066
+     - 2,104
+   * - Hold buffers
+     -
+     - 13,171
+     - 1,046
+   * - Clock tree
+     -
+     - 2,764
+     - 398
+   * - Slew, capacitance and fanout repair after placement
+     -
+     - 1,282
+     - 140
+   * - Port buffers
+     -
+     - 848
+     - 86
+   * - Tie cells
+     - 9
+     - 4
+     - 0.2
+
+The scan swap adds 1,981 um2 to the same flops (SDFHx1 against DFFHQNx1).
+The largest added class is the 27,066 buffers that global placement inserts
+in its timing-driven mode, where it repairs slew, load capacitance and
+fanout on its estimated wires and keeps the buffers (the placement log gives
+11.5% of area in its first pass). They serve the transition limit and the
+review's 100 ps repair target (DR-09), and later steps then add only 1,282
+more for the same limits. We have not placed the netlist without the
+timing-driven mode, so how many of them the limits alone need is not
+measured. Hold buffers are the second class: 13,171, or 5.0% of cell area, since the
+flow repairs hold to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's figure of about 80,000 cells is replaced by
+about 91,000 synthesized and 134,000 placed cells at ``NUM_CORES`` = 4.
 
 Timing budget
 -------------
@@ -276,4 +342,4 @@ Sizing parameter
 
 ``NUM_CORES`` (2 to 5) sets the crossbar width, the slot lengths and the
 macro count. It is set once, after the first synthesis, to the value whose
-cell count comes nearest 80,000.
+cell count comes nearest 80,000. That gave 4, at 91,281 cells.
