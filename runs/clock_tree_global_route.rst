@@ -10,6 +10,9 @@ hold margin of DR-09 at both corners. Global routing overflows over the
 cores' memories in the centre, so the routing stage stopped before detailed
 routing, as it is meant to.
 
+Timing through the memories' pins rests on their one typical view with a
+10% derate, so slack on those paths is an estimate.
+
 Clock tree
 ----------
 

@@ -10,6 +10,9 @@ and the edit-program memory in the east region. Scan flops are swapped in
 after the floorplan and stitched by location into eight chains after a first
 global placement.
 
+Timing through the memories' pins rests on their one typical view with a
+10% derate, so slack on those paths is an estimate.
+
 .. image:: place.png
 
 First run: no timing repair

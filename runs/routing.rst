@@ -8,6 +8,10 @@ merge. All figures below are from the run of commit 0492fa8 (RTL with the
 ring-bridge change, M6 straps every 10.8 um), made with ``make gds views``
 on 8 threads.
 
+Figures that rest on the memories' abstract models are estimates: timing
+through memory pins (one typical view with a 10% derate), SRAM power and the
+static drop, and DRC and LVS, which see each memory as an empty cell.
+
 Floorplan change
 ----------------
 

@@ -7,6 +7,10 @@ and hold before repair; later rows have the built tree, hold after repair,
 and for routed rows the routing stage's own extraction. Area includes the
 19 macros (16,324 um2).
 
+Figures that rest on the memories' abstract models are estimates: timing
+through memory pins (one typical view with a 10% derate), SRAM power and the
+static drop, and DRC and LVS, which see each memory as an empty cell.
+
 .. list-table::
    :header-rows: 1
 

@@ -8,6 +8,10 @@ extraction, 5% OCV). The first run read the build of commit 0492fa8
 Its failures led to two changes, and the second run read the build of
 commit 76336c1.
 
+Figures that rest on the memories' abstract models are estimates: timing
+through memory pins (one typical view with a 10% derate), SRAM power and the
+static drop, and DRC and LVS, which see each memory as an empty cell.
+
 First run
 ---------
 
