@@ -20,14 +20,14 @@ cts: $(BUILD)/cts/hpe.odb
 route: $(BUILD)/route/hpe.odb
 
 # Whole sign-off runs of both revisions and the own scripts, from the GDS and
-# the views. RECORD=--record writes the figures to runs/signoff.csv. The
-# layout keeps THREADS, since its results depend on the thread count, and the
-# sign-off runs may take more jobs (SIGNOFF_JOBS).
-RECORD ?=
+# the views. SIGNOFF_FLAGS takes --record, which writes the figures to
+# runs/signoff.csv, and --release, which applies the release bars. The
+# sign-off runs may take more jobs (SIGNOFF_JOBS) than the layout's threads.
+SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: gds views b0-gds b0-views
-	bash scripts/signoff.sh $(SIGNOFF_JOBS) $(RECORD)
+	bash scripts/signoff.sh $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CONTENT STAMPS
 # Each stage keeps the checksums of its inputs and settings in a stamp that
@@ -361,12 +361,16 @@ eco-report: $(BUILD)/b0/hpe.odb
 	python3 scripts/eco_changes.py $(BUILD)/route/hpe.def $(BUILD)/b0/hpe.def --max-changed 2500 \
 	  --max-hold-share 7 --max-slvt-share 35
 
-# Too many changes, a moved clock buffer and a moved memory must each fail.
-ECO_BAD = python3 scripts/eco_changes.py tests/cases/eco_changes_start.def tests/cases/eco_changes_final.def --max-changed 2
+# Too many changes, too large a hold-buffer or SLVT share, a moved clock
+# buffer and a moved memory must each fail.
+ECO_BAD = python3 scripts/eco_changes.py tests/cases/eco_changes_start.def tests/cases/eco_changes_final.def \
+  --max-changed 2 --max-hold-share 7 --max-slvt-share 10
 
 eco-report-bad:
 	@! $(ECO_BAD)
 	@$(ECO_BAD) | grep -q "^FAIL eco changes: 4 cells added or resized, limit 2"
+	@$(ECO_BAD) | grep -q "^FAIL eco changes: hold buffers .* of standard-cell area, limit 7%"
+	@$(ECO_BAD) | grep -q "^FAIL eco changes: SLVT .* of standard cells, limit 10%"
 	@$(ECO_BAD) | grep -q "^FAIL eco changes: clock tree cell moved: clkbuf_0_clk "
 	@$(ECO_BAD) | grep -q "^FAIL eco changes: macro moved: u_flow_table"
 	@$(ECO_BAD) | grep "^FAIL"

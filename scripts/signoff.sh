@@ -1,9 +1,10 @@
 #!/bin/bash
-# usage: scripts/signoff.sh JOBS [--record]
+# usage: scripts/signoff.sh JOBS [--record] [--release]
 set -u
 cd "$(dirname "$0")/.."
 threads=${1:-8}
-record=${2:-}
+shift
+flags="$*"
 rm -rf build/signoff_own
 mkdir -p build/signoff_own
 failed=0
@@ -13,7 +14,7 @@ failed=0
 # the views of both are built.
 for config in hpe hpe_b0; do
   start=$SECONDS
-  signoff run signoff/$config.toml -j "$threads" $record --out build/signoff/$config \
+  signoff run signoff/$config.toml -j "$threads" $flags --out build/signoff/$config \
     > build/signoff_own/$config.log 2>&1
   verdict=$(tail -1 build/signoff_own/$config.log)
   echo "$config: $verdict ($((SECONDS - start)) s)"
