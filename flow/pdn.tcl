@@ -27,23 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # carries its current less than 0.6 um and each M6 strap over the memory
 # takes it up through many vias instead of one or two. The grid ends at the
 # memory's edge: over the placement halo its straps would cut the vias of the
-# row beside the delay buffer.
-define_pdn_grid -name memories -macro -cells {fakeram7_64x256 fakeram7_256x32 fakeram_256x128} \
-  -voltage_domains CORE -halo {0 0 0 0}
+# row beside the delay buffer. M6 straps of the memory grid would replace
+# the core's over the memory and end at its edge, which left the north-east
+# memory with one M7 strap of each net and a larger drop.
+define_pdn_grid -name memories -macro -cells $memories -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-
-# The parse-graph and edit-program memories sit in the north corners, 21.6 um
-# tall, with one core M6 strap of each net over them and the feed rows of
-# the top 10.8 um apart. M6 straps at half the core pitch take each M5
-# strap's current up within 2.7 um and to both feed rows. No bus crosses the
-# corners, so the M6 tracks are free.
-define_pdn_grid -name corner_memories -macro -cells fakeram7_128x64 -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid corner_memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid corner_memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
-add_pdn_connect -grid corner_memories -layers {M4 M5}
-add_pdn_connect -grid corner_memories -layers {M5 M6}
-add_pdn_connect -grid corner_memories -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
