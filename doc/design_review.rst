@@ -99,8 +99,10 @@ floorplan that answers it was reviewed again (DR-18 on).
      - high
      - The A0 flow repairs slew to 100 ps and hold to a 10 ps margin where
        that costs no setup, while A0's constraints keep A0's targets.
-     - Count of nets over 100 ps and hold endpoints under 10 ps at SS and FF
-       on the first routed database (not yet run).
+     - Sign-off's ``slack`` and ``electrical`` checks with B0's limits on the
+       routed A0 database of a712690: 3 nets (11 pins) over 100 ps at SS,
+       none at FF, no hold end under the 10 ps uncertainty. The B0 change
+       order adds 103 buffers (``runs/b0.rst``).
    * - DR-10
      - Bank nodes in the 10 um channel send every core's buses past the lower
        bank row: 1,080 wires against about 1,027 tracks.
@@ -182,12 +184,11 @@ floorplan that answers it was reviewed again (DR-18 on).
      - Open. Sign-off's drop analysis of the routed block (76336c1) gave
        2.29% on VSS at the edit-program SRAM, whose nearest ``VSS`` feed row
        lay 17 um below the north edge. The top's M8 rows now alternate
-       every 10.8 um from 3.2 um to 208.4 um, which gives 1.71% (VDD) and
-       1.68% (VSS). Standard cells see at most 0.78%. The two corner SRAMs
-       (up to 12 mV) and the eight core memories (7.7 to 8.7 mV) are over
-       1%, while the banks and the delay buffer are under it: the core
-       memories and the corner SRAMs need more strap metal from their M4
-       bars up to M7.
+       every 10.8 um from 3.2 um to 208.4 um, which gave 1.71% (VDD) and
+       1.68% (VSS). M5 straps every 1.08 um over every memory then brought
+       the core memories to at most 5.9 mV and the block to 1.04% (VDD) and
+       1.19% (VSS); the two corner SRAMs are still over 1%. Three grids
+       were tried (``runs/ir_drop.rst``).
      - Sign-off ``ir`` and the goal on ``ir_drop_pct``; listed in
        signoff/pending.
    * - DR-19

@@ -221,6 +221,16 @@ unused read of edit instruction 0), and two in the flow-table arbiter need
 requests that reach one bank in the same cycle, which the bench does not
 aim for.
 
+Second revision
+---------------
+
+B0 has the same RTL, so the bench, coverage and mutants are the same. Its
+netlist runs the seven bench runs in sign-off's ``gatesim`` check of the
+``hpe_b0`` configuration, is proved equal to the RTL by sign-off's ``equiv``
+and by the equivalence checker (``make equivalence-b0``), and its scan
+chains are flushed by the scan shift simulation (``make scan-shift
+NETLIST=build/hpe/b0/hpe.v``).
+
 Not checked
 -----------
 
