@@ -256,8 +256,8 @@ Size
 
 The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
 4. The frozen RTL synthesizes to 91,281 cells (14,982 um2), and the routed
-first revision holds 134,353 (20,750 um2), taps and fill apart. The table
-is ``make cell-classes`` on the build of commit 021df40.
+first revision holds 135,441 (20,849 um2), taps and fill apart. The table
+is ``make cell-classes`` on the build of commit a712690.
 
 .. list-table::
    :header-rows: 1
@@ -269,51 +269,51 @@ is ``make cell-classes`` on the build of commit 021df40.
    * - Flops (scan flops in layout)
      - 26,867
      - 26,867
-     - 9,818
+     - 9,816
    * - Clock gates
      - 2,469
      - 2,469
-     - 730
+     - 792
    * - Other synthesized logic
      - 61,936
-     - 59,882
-     - 6,428
+     - 59,873
+     - 6,417
    * - Buffers of timing-driven placement
      -
-     - 27,066
-     - 2,104
+     - 26,863
+     - 2,075
    * - Hold buffers
      -
-     - 13,171
-     - 1,046
+     - 15,465
+     - 1,228
    * - Clock tree
      -
-     - 2,764
-     - 398
+     - 1,757
+     - 295
    * - Slew, capacitance and fanout repair after placement
      -
-     - 1,282
-     - 140
+     - 1,280
+     - 137
    * - Port buffers
      -
-     - 848
-     - 86
+     - 863
+     - 88
    * - Tie cells
      - 9
      - 4
      - 0.2
 
-The scan swap adds 1,981 um2 to the same flops (SDFHx1 against DFFHQNx1).
-The largest added class is the 27,066 buffers that global placement inserts
+The scan swap adds 1,979 um2 to the same flops (SDFHx1 against DFFHQNx1).
+The largest added class is the 26,863 buffers that global placement inserts
 in its timing-driven mode, where it repairs slew, load capacitance and
 fanout on its estimated wires and keeps the buffers (the placement log gives
 11.5% of area in its first pass). They serve the transition limit and the
-review's 100 ps repair target (DR-09), and later steps then add only 1,282
+review's 100 ps repair target (DR-09), and later steps then add only 1,280
 more for the same limits. We have not placed the netlist without the
 timing-driven mode, so how many of them the limits alone need is not
-measured. Hold buffers are the second class: 13,171, or 5.0% of cell area, since the
+measured. Hold buffers are the second class: 15,465, or 5.9% of cell area, since the
 flow repairs hold to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's figure of about 80,000 cells is replaced by
-about 91,000 synthesized and 134,000 placed cells at ``NUM_CORES`` = 4.
+about 91,000 synthesized and 135,000 placed cells at ``NUM_CORES`` = 4.
 
 Timing budget
 -------------
