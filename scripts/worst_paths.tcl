@@ -14,6 +14,10 @@ foreach input [list $database $spef] {
 read_db $database
 set kit_corners [list $corner]
 source flow/kit.tcl
+
+# The parasitics come first, since the constraints take the port budgets'
+# reference from the clock arrivals at the port registers.
+read_spef $spef
 set clock_tree_built 1
 read_sdc constraints/hpe_$mode.sdc
 foreach file [split [expr {[info exists ::env(PATHS_EXTRA_SDC)] ? $::env(PATHS_EXTRA_SDC) : ""}] ,] {
@@ -21,7 +25,6 @@ foreach file [split [expr {[info exists ::env(PATHS_EXTRA_SDC)] ? $::env(PATHS_E
     read_sdc $file
   }
 }
-read_spef $spef
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
