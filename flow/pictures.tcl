@@ -23,9 +23,7 @@ if {$::env(PICTURE_KIND) in {congestion changes}} {
   set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] $::env(PICTURE_KIND) $::env(PICTURE_MARKERS)]
   gui::select_marker_category $markers
   gui::set_display_controls "Instances/StdCells/*" visible false
-  if {$::env(PICTURE_KIND) eq "changes"} {
-    gui::set_display_controls "Nets/*" visible false
-  }
+  gui::set_display_controls "Nets/*" visible false
 }
 
 # VIEW
