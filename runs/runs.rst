@@ -104,3 +104,53 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 37,092
      - ``signoff_first.rst``
+   * - Memory grid attempt 1: M5 every 1.08 um over the memories
+     - b5e7817 with the grid of a712690
+     - detailed route
+     - +15.7
+     - 0.0
+     - +8.2
+     - 7 gcells, 1 track
+     - 0
+     - 37,342
+     - ``ir_drop.rst``
+   * - Memory grid attempt 2: and M6 every 5.4 um over the memories
+     - b5e7817 with that grid
+     - global route
+     - +7.4
+     - 
+     - 
+     - 22 gcells, 1 track
+     - 
+     - 
+     - ``ir_drop.rst``
+   * - Memory grid attempt 3: M6 over the corner memories only
+     - 021df40
+     - detailed route
+     - +9.7
+     - 0.0
+     - +7.4
+     - 6 gcells, 1 track
+     - 0
+     - 37,243
+     - ``ir_drop.rst``
+   * - Grid of attempt 1 kept, rebuilt from a clean checkout
+     - a712690
+     - detailed route
+     - +15.7
+     - 0.0
+     - +8.2
+     - 7 gcells, 1 track
+     - 0
+     - 37,342
+     - ``signoff_release.rst``
+   * - B0 change order, 10 ps hold uncertainty (hold at FF against it)
+     - a712690
+     - change order
+     - +15.7
+     - 0.0
+     - +3.2
+     - 
+     - 0
+     - 37,349
+     - ``b0.rst``
