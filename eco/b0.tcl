@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The first revision's own extraction, which gave the same hold slack as the
-# sign-off extraction and setup 6 ps short of it
+# The first revision's own extraction, whose hold and setup slack lie within
+# 1 ps and 3 ps of the sign-off extraction's
 read_spef $build/route/hpe.spef
 
 # MARGIN COUNTS
