@@ -154,3 +154,23 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 37,349
      - ``b0.rst``
+   * - Whole sign-off run of A0, clean checkout (sign-off's extraction)
+     - a712690
+     - sign-off
+     - +18.3
+     - 0.0
+     - +7.3
+     - 
+     - 0
+     - 37,172
+     - ``signoff_release.rst``
+   * - Whole sign-off run of B0, same build (B0's limits; hold against 10 ps)
+     - a712690
+     - sign-off
+     - +18.8
+     - 0.0
+     - +2.1
+     - 
+     - 0
+     - 37,180
+     - ``signoff_release.rst``, ``b0.rst``
