@@ -100,9 +100,9 @@ floorplan that answers it was reviewed again (DR-18 on).
      - The A0 flow repairs slew to 100 ps and hold to a 10 ps margin where
        that costs no setup, while A0's constraints keep A0's targets.
      - Sign-off's ``slack`` and ``electrical`` checks with B0's limits on the
-       routed A0 database of a712690: 3 nets (11 pins) over 100 ps at SS,
-       none at FF, no hold end under the 10 ps uncertainty. The B0 change
-       order adds 103 buffers (``runs/b0.rst``).
+       routed A0 database of fb428bc: 25 pins over 100 ps at SS, none at
+       FF, no hold end under the 10 ps uncertainty. The B0 change order adds
+       87 buffers (``runs/b0.rst``).
    * - DR-10
      - Bank nodes in the 10 um channel send every core's buses past the lower
        bank row: 1,080 wires against about 1,027 tracks.
@@ -181,16 +181,17 @@ floorplan that answers it was reviewed again (DR-18 on).
        the M7 straps, put the edit-program SRAM in the north-east corner at
        7.1 mV from the SRAMs' 1.5 mW alone.
      - high
-     - Open. Sign-off's drop analysis of the routed block (76336c1) gave
-       2.29% on VSS at the edit-program SRAM, whose nearest ``VSS`` feed row
-       lay 17 um below the north edge. The top's M8 rows now alternate
-       every 10.8 um from 3.2 um to 208.4 um, which gave 1.71% (VDD) and
-       1.68% (VSS). M5 straps every 1.08 um over every memory then brought
-       the core memories to at most 5.9 mV and the block to 1.04% (VDD) and
-       1.19% (VSS); the two corner SRAMs are still over 1%. Three grids
-       were tried (``runs/ir_drop.rst``).
-     - Sign-off ``ir`` and the goal on ``ir_drop_pct``; listed in
-       signoff/pending.
+     - Sign-off's drop analysis of the routed block (76336c1) gave 2.29%
+       on VSS at the edit-program SRAM, whose nearest ``VSS`` feed row lay
+       17 um below the north edge. The top's M8 rows now alternate every
+       10.8 um from 3.2 um to 208.4 um, which gave 1.71% (VDD) and 1.68%
+       (VSS). M5 straps every 1.08 um over every memory brought the core
+       memories to at most 5.9 mV and the block to 1.04% and 1.19%, with
+       the two corner SRAMs still over 1%. An extra M7 pair over each corner
+       SRAM between the regular pairs (fourth grid, fb428bc) gives each of
+       them more than one feed point: 0.84% (VDD) and 0.81% (VSS), the
+       worst node now on a core memory (``runs/ir_drop.rst``).
+     - Sign-off ``ir`` and the goal on ``ir_drop_pct`` at 1%.
    * - DR-19
      - At five cores the west column would need six core memories, 256 um
        of height in a core of about 201 um. The floorplan script put the

@@ -238,8 +238,10 @@ netlist and reports it beside the frozen one.
 * Power: M1 and M2 rails, M5 straps every 5.4 um, M6 and M7 straps every
   10.8 um, the M7 straps being the block's supply pins under the top's M8
   grid. Over every memory the M5 straps stand every 1.08 um, so that each
-  M4 supply bar of the memory is tapped several times, and over the two
-  north-corner memories M6 straps stand every 5.4 um. Signals use M2 to M7.
+  M4 supply bar of the memory is tapped several times. Three more M7 pairs
+  stand halfway between the regular ones over the two north-corner
+  memories, which cross only one M8 feed row of each net, so that their
+  current reaches more than one feed point. Signals use M2 to M7.
 
 Over the flanks M1 to M4 are blocked by the macros, so M6 is the only
 horizontal layer there. Each bank's 269 wires and each core memory's wires
@@ -256,8 +258,8 @@ Size
 
 The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
 4. The frozen RTL synthesizes to 91,281 cells (14,982 um2), and the routed
-first revision holds 135,441 (20,849 um2), taps and fill apart. The table
-is ``make cell-classes`` on the build of commit a712690.
+first revision holds 134,078 (20,782 um2), taps and fill apart. The table
+is ``make cell-classes`` on the build of commit fb428bc.
 
 .. list-table::
    :header-rows: 1
@@ -269,31 +271,31 @@ is ``make cell-classes`` on the build of commit a712690.
    * - Flops (scan flops in layout)
      - 26,867
      - 26,867
-     - 9,816
+     - 9,823
    * - Clock gates
      - 2,469
      - 2,469
-     - 792
+     - 727
    * - Other synthesized logic
      - 61,936
-     - 59,873
-     - 6,417
+     - 59,851
+     - 6,436
    * - Buffers of timing-driven placement
      -
-     - 26,863
-     - 2,075
+     - 26,816
+     - 2,110
    * - Hold buffers
      -
-     - 15,465
-     - 1,228
+     - 13,010
+     - 1,029
    * - Clock tree
      -
-     - 1,757
-     - 295
+     - 2,919
+     - 429
    * - Slew, capacitance and fanout repair after placement
      -
-     - 1,280
-     - 137
+     - 1,279
+     - 140
    * - Port buffers
      -
      - 863
@@ -304,14 +306,14 @@ is ``make cell-classes`` on the build of commit a712690.
      - 0.2
 
 The scan swap adds 1,979 um2 to the same flops (SDFHx1 against DFFHQNx1).
-The largest added class is the 26,863 buffers that global placement inserts
+The largest added class is the 26,816 buffers that global placement inserts
 in its timing-driven mode, where it repairs slew, load capacitance and
 fanout on its estimated wires and keeps the buffers (the placement log gives
-11.5% of area in its first pass). They serve the transition limit and the
-review's 100 ps repair target (DR-09), and later steps then add only 1,280
+11.4% of area in its first pass). They serve the transition limit and the
+review's 100 ps repair target (DR-09), and later steps then add only 1,279
 more for the same limits. We have not placed the netlist without the
 timing-driven mode, so how many of them the limits alone need is not
-measured. Hold buffers are the second class: 15,465, or 5.9% of cell area, since the
+measured. Hold buffers are the second class: 13,010, or 5.0% of cell area, since the
 flow repairs hold to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's figure of about 80,000 cells is replaced by
 about 91,000 synthesized and 135,000 placed cells at ``NUM_CORES`` = 4.
 

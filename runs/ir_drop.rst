@@ -60,6 +60,11 @@ Attempts
      - 6 gcells one track over
      - 1.34%
      - 1.53%
+   * - 4 (fb428bc)
+     - attempt 1, and an extra M7 pair halfway between the regular pairs over each corner SRAM, full height
+     - 6 gcells one track over
+     - 0.84%
+     - 0.81%
 
 Attempt 1 taps every M4 bar seven times on a core memory and fifteen times
 on a corner SRAM, and gives each M6 strap seven to fifteen V5 crossings per
@@ -92,24 +97,54 @@ placement halo. There its M5 straps cut the vias of the row beside the delay
 buffer (the grid generator's warning named that row), so every memory grid
 ends at the memory edge.
 
+Attempt 4 went back to the sign-off analysis' current file for attempt 1.
+All of the north-east SRAM's VSS current, 4.5 mA, entered the single feed
+point of the one VSS M7 strap over it (x = 263.36 um), 3.9 mA of it
+through one V6 stack from the M6 strap at y = 207.87 um. The M6 straps
+carried it sideways for up to 9 um to that stack. The corner SRAMs are
+21.6 um tall and cross only one M8 feed row of each net, so a finer M6 or
+M5 pitch cannot add feed points. More M7 straps over the memory can.
+
+The core grid therefore gets one more M7 pair halfway between two regular
+pairs wherever such a pair lies fully over a 128x64 memory: one over the
+parse-graph SRAM (x = 9.6 um) and two over the edit-program SRAM (x = 258.0
+and 268.8 um). A core grid has no partial stripes, so the pairs run the full
+height and are supply pins like the others, which adds 30 feed points per
+net. A macro grid with its own M7 straps was tried first in a scratch
+analysis: its straps replace the core's over the memory and end at its
+edge, so the memory's grid is an island that reaches the core only through
+the top's M8, and the drop analysis stops on the unconnected shapes.
+
+Before the flow was run, the change was judged with the sign-off script's
+own drop analysis on attempt 1's routed database with the new grid in place
+of the old one (the same instance power, feed points from the new M7
+straps). It reproduced attempt 1 exactly (7.27 mV VDD, 8.34 mV VSS) and gave
+5.88 mV (0.84%) and 5.65 mV (0.81%) with the extra pairs. The worst node is
+then a core memory, not a corner SRAM.
+
+The extra pairs take about 3.6 um of M7 in each corner column. Global
+routing left 6 gcells one track over (7 before), detailed routing ended
+with 0 violations, and the placement, which reads the router's capacity,
+moved slightly: setup at SS in the flow's own extraction went from +15.7 to
++33.4 ps and hold at FF from +8.2 to +7.9 ps.
+
 Result
 ------
 
-Attempt 1 is the best of the three and is the grid of commit a712690. It
-leaves VDD at 1.04% and VSS at 1.19%: the locked 2% holds with margin, and
-the block's 1% share is missed at the two corner SRAMs only, by 0.3 and
-1.3 mV. The item stays in ``signoff/pending`` with these figures. A fourth
-grid would keep the core's M6 straps over the corner SRAMs and add M6 and M7
-metal beside them, reaching the M7 straps on both sides of the north-east
-SRAM; it was not tried.
+Attempt 4 is the grid of commit fb428bc. Sign-off's ``power`` and ``ir``
+checks in A0's release run (``signoff_release.rst``) give VDD 0.84%
+(5.88 mV, at the core memory ``g_core[2].u_core.u_imem``) and VSS 0.81%
+(5.65 mV, at the parse-graph SRAM), as the scratch analysis had given. The
+corner SRAMs are at 4.5 to 5.7 mV. The locked 2% and the block's 1% share
+both hold, and the drop-share rows have left ``signoff/pending``.
 
 Per memory
 ----------
 
 Drop on each memory's supply node before (build of 76336c1), with attempt 1
-(the grid of a712690) and with attempt 3 (021df40), from
-``scripts/drop_table.py`` on the three runs. Power is per SRAM in the
-analysis.
+(the grid of a712690), with attempt 3 (021df40) and with attempt 4
+(fb428bc, A0's release run), from ``scripts/drop_table.py`` on the four
+runs. Power is per SRAM in the analysis.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +157,8 @@ analysis.
      - Attempt 1 VSS (mV)
      - Attempt 3 VDD (mV)
      - Attempt 3 VSS (mV)
+     - Attempt 4 VDD (mV)
+     - Attempt 4 VSS (mV)
    * - ``g_core[0].u_core.u_dmem``
      - 3.36
      - 8.0
@@ -130,10 +167,14 @@ analysis.
      - 4.4
      - 3.7
      - 4.4
+     - 3.8
+     - 4.4
    * - ``g_core[0].u_core.u_imem``
      - 3.36
      - 8.0
      - 8.2
+     - 3.7
+     - 4.5
      - 3.7
      - 4.5
      - 3.7
@@ -146,10 +187,14 @@ analysis.
      - 4.4
      - 3.8
      - 4.4
+     - 3.8
+     - 4.4
    * - ``g_core[1].u_core.u_imem``
      - 3.36
      - 8.0
      - 8.3
+     - 3.6
+     - 4.4
      - 3.6
      - 4.4
      - 3.6
@@ -162,10 +207,14 @@ analysis.
      - 5.1
      - 5.8
      - 5.1
+     - 5.8
+     - 5.1
    * - ``g_core[2].u_core.u_imem``
      - 3.36
      - 8.6
      - 8.5
+     - 5.9
+     - 5.2
      - 5.9
      - 5.2
      - 5.9
@@ -178,6 +227,8 @@ analysis.
      - 5.1
      - 5.8
      - 5.1
+     - 5.8
+     - 5.1
    * - ``g_core[3].u_core.u_imem``
      - 3.36
      - 8.5
@@ -186,6 +237,8 @@ analysis.
      - 5.1
      - 5.7
      - 5.1
+     - 5.7
+     - 5.2
    * - ``u_delay_buffer.u_sram``
      - 3.38
      - 3.4
@@ -194,6 +247,8 @@ analysis.
      - 2.9
      - 2.4
      - 2.9
+     - 2.2
+     - 2.6
    * - ``u_extractor.u_graph``
      - 3.36
      - 12.0
@@ -202,10 +257,14 @@ analysis.
      - 8.3
      - 6.7
      - 7.6
+     - 4.6
+     - 5.7
    * - ``u_flow_table.g_bank[0].u_bank.u_sram``
      - 3.36
      - 3.3
      - 3.3
+     - 1.6
+     - 1.8
      - 1.6
      - 1.8
      - 1.6
@@ -218,10 +277,14 @@ analysis.
      - 1.8
      - 1.5
      - 1.8
+     - 1.5
+     - 1.8
    * - ``u_flow_table.g_bank[2].u_bank.u_sram``
      - 3.36
      - 3.4
      - 3.6
+     - 1.9
+     - 2.2
      - 1.9
      - 2.2
      - 1.9
@@ -234,10 +297,14 @@ analysis.
      - 2.2
      - 1.9
      - 2.2
+     - 1.9
+     - 2.2
    * - ``u_flow_table.g_bank[4].u_bank.u_sram``
      - 3.36
      - 3.5
      - 3.5
+     - 1.8
+     - 2.1
      - 1.8
      - 2.1
      - 1.8
@@ -250,10 +317,14 @@ analysis.
      - 2.1
      - 1.7
      - 2.1
+     - 1.7
+     - 2.1
    * - ``u_flow_table.g_bank[6].u_bank.u_sram``
      - 3.36
      - 3.5
      - 3.5
+     - 1.7
+     - 1.9
      - 1.7
      - 1.9
      - 1.7
@@ -266,6 +337,8 @@ analysis.
      - 1.8
      - 1.6
      - 1.8
+     - 1.6
+     - 1.8
    * - ``u_modifier.u_memory``
      - 3.36
      - 11.9
@@ -274,6 +347,8 @@ analysis.
      - 8.3
      - 9.3
      - 10.7
+     - 4.5
+     - 5.3
 
 
 Drop map
@@ -281,7 +356,7 @@ Drop map
 
 .. image:: drop_map.png
 
-VDD on the left and VSS on the right, attempt 1, from
+VDD on the left and VSS on the right, attempt 4 (A0's release run), from
 ``scripts/drop_map.py``: the worst drop in each 1 um square of standard
 cells, and each memory in the colour of its own node. The scale runs from no
 drop (dark blue) to 7 mV (red), the block's share.

@@ -174,3 +174,43 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 37,180
      - ``signoff_release.rst``, ``b0.rst``
+   * - Memory grid attempt 4: extra M7 pairs over the corner memories
+     - fb428bc
+     - detailed route
+     - +33.4
+     - 0.0
+     - +7.9
+     - 6 gcells, 1 track
+     - 0
+     - 37,275
+     - ``ir_drop.rst``
+   * - B0 change order on attempt 4 (hold at FF against 10 ps)
+     - fb428bc
+     - change order
+     - +33.4
+     - 0.0
+     - +2.8
+     - 
+     - 0
+     - 37,281
+     - ``b0.rst``
+   * - A0 records renewed: sign-off ``slack``, ``placement`` and ``power`` with ``--record``
+     - fb428bc
+     - sign-off
+     - +43.7
+     - 0.0
+     - +9.0
+     - 
+     - 
+     - 37,105
+     - ``signoff_release.rst``
+   * - Whole sign-off run of B0 with ``--record`` (B0's limits; hold against 10 ps): SIGNOFF PASS
+     - fb428bc
+     - sign-off
+     - +43.7
+     - 0.0
+     - +4.0
+     - 
+     - 0
+     - 37,112
+     - ``signoff_release.rst``, ``b0.rst``

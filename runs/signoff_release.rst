@@ -1,92 +1,75 @@
-Sign-off of A0 and B0 from a clean checkout
-===========================================
+Sign-off of release 1.0
+=======================
 
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14`` ran on a fresh clone
-of commit a712690 with an empty build folder. It synthesized, laid out and
-routed A0, merged its GDS and wrote its views, ran the B0 change order and
-built B0's GDS and views, then ran the whole sign-off run of A0
-(``signoff/hpe.toml``), the whole run of B0 (``signoff/hpe_b0.toml``), both
-with ``--record``, and the own scripts.
+Release 1.0 is the design of commit fb428bc: the RTL frozen at 0492fa8 and
+the fourth memory grid (``ir_drop.rst``). The grid change moved the
+placement, and with it setup at SS from +18.3 to +43.7 ps, more than the 2%
+of the period (16.7 ps) by which a release may differ from the recorded
+figures. The figures were therefore recorded again before the release runs:
+
+* A0: ``signoff run signoff/hpe.toml --only slack,placement --record``
+  (1,639 s) and ``--only power --record`` (2,618 s). These renew A0's
+  slack, cell area and power. A0's other recorded figures (bench cycles,
+  cell count after synthesis, die, wire length, endpoints, exceptions)
+  come from the whole run of a712690 and are compared by the release run.
+* B0: ``signoff run signoff/hpe_b0.toml -j 12 --record``, a whole run on
+  the working build of fb428bc (5,450 s, 17.8 GB in the largest process):
+  SIGNOFF PASS.
+
+The release runs then came from ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=14`` on a fresh clone of commit 3f4c6d4 (fb428bc with the
+records), whose build folder already held both revisions from ``make gds
+views b0-gds b0-views`` on the same clone (26.7 minutes, beside the sign-off
+runs above). That build's routed A0 DEF, B0 DEF and A0 GDS are byte for
+byte those of the working build on which the records were made.
 
 Figures that rest on the memories' abstract models are estimates: timing
 through memory pins (one typical view with a 10% derate), SRAM power and the
 static drop, and DRC and LVS, which see each memory as an empty cell.
 
-The run
--------
-
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Commit
-     - a712690, cloned into an empty folder with an empty build folder
-   * - Command
-     - ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=14``
-   * - Rebuild of both revisions to GDS and views
-     - 10 minutes (synthesis, layout at 8 threads, GDS, views, B0 change order, its GDS and views)
-   * - A0 whole sign-off run
-     - 4,985 s, SIGNOFF OPEN (27 passed, goals open on the drop share)
-   * - B0 whole sign-off run
-     - 5,013 s, SIGNOFF OPEN hpe_b0, run alone after ``make signoff`` (see below)
-   * - Own scripts
-     - all 10 pass: scan shift of A0 and B0, four-state reset, SLVT share of A0 and B0, floorplan targets, clock report, cell classes, B0 change report, B0 equivalence
-   * - Wall time of ``make signoff``
-     - 5,836 s (1 h 37 min), with B0's whole run stopped as below; B0's run alone took 5,013 s more
-   * - Peak memory
-     - 16.1 GB in the largest process (sign-off's own); 37.5 GB in use on the machine at most, while a CI rehearsal ran beside the A0 run, and 26.8 GB at most after it ended
-   * - Verdict of ``make signoff``
-     - exit 2, "2 failing": A0's SIGNOFF OPEN, which is not a pass, and B0's run that was stopped
-
-The A0 run's parts took longest in the timing audits (``sdc``,
-``constrained``, ``exceptions`` and ``clocks``, single-threaded, 4,960 s)
-and the routing check (4,043 s). To finish B0 within the session, B0's
-whole run was first started by hand 60 minutes into A0's, in the same
-checkout with the same command and its own output folder, held to 24 GB of
-memory so that it could not take A0's. The run that ``make signoff`` then
-started for B0 was stopped after 6 s, and ``make signoff`` went on to the
-own scripts. The run beside it reached the 24 GB bound 18 minutes in, when
-the memory bound's own out-of-memory handler stopped sign-off's main
-process (11.6 GB) after ``lock``, ``design``, ``size``, ``placement``,
-``bench``, ``coverage``, ``grid``, ``crossings`` and ``equiv`` had passed.
-B0's whole run was then run alone in the same checkout, after ``make
-signoff`` had ended: ``signoff run signoff/hpe_b0.toml -j 14 --record --out
-build/signoff/hpe_b0``. So this pass of ``make signoff`` shows A0's run and
-every own script, and B0's verdict is that of the run after it, on the same
-build.
-
-The routed A0 DEF of this run is byte for byte the DEF of the grid's first
-trial (attempt 1 in ``ir_drop.rst``), and B0's DEF equals the one that
-``make b0`` gave in the working tree, so the records that quote those
-builds hold for this run.
-
-An earlier pass on commit ac410d1, with the grid of attempt 3, rebuilt
-everything in 715 s and passed all own scripts, but sign-off refused both
-runs: a release compares figures with the record, so ``--record`` and
-``--release`` can't share a run. That pass took no further part.
+   * - Run
+     - Time
+     - Verdict
+   * - A0, ``--only slack,placement --record``
+     - 1,639 s
+     - SIGNOFF PARTIAL, both pass
+   * - A0, ``--only power --record``
+     - 2,618 s
+     - SIGNOFF PARTIAL, power passes
+   * - B0, whole run, ``--record``
+     - 5,450 s
+     - SIGNOFF PASS, 29 passed
+   * - Clean clone, ``make gds views b0-gds b0-views``
+     - 1,601 s
+     - byte-identical DEF and GDS
+   * - A0, whole run, ``--release``
+     - 5,219 s
+     - SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - B0, whole run, ``--release``
+     - not finished
+     - not finished
+   * - Own scripts of ``make signoff``
+     - 
+     - not finished
 
 A0
 --
 
-``signoff run signoff/hpe.toml -j 14 --record`` took 4,985 s and ended with
-SIGNOFF OPEN: 27 checks pass, the ``goals`` check misses one goal, and the
-miss is the one listed in ``signoff/pending``::
+The release run of ``signoff/hpe.toml``::
 
-  OPEN  goals        3 of 4 items passed, 0 s
-  SIGNOFF OPEN hpe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The goals that pass are the throughput (32 cycles per header, at most 32)
-and the frozen outline (57,885 um2). The goal that misses is the block's
-1% share of the drop: ``1.1919 (at most 1)`` on VSS, from ``ir``::
+Passed: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``record``.
+Open: none. Failed: none.
+Not applicable: ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``.
 
-  ir pass 1.0383 % (at most 2), 7.27 mV at u_extractor.u_graph.u_macro (10.52, 198.72)
-  ir pass 1.1919 % (at most 2), 8.34 mV at u_modifier.u_memory.u_macro (262.936, 198.336)
+The drop::
 
-Not applicable: ``frozen`` (A0 freezes nothing), ``antenna`` (the kit has
-no antenna rules), ``rebuilt`` (no committed view), ``levels`` (one level),
-``faults`` (none listed) and ``record``, which wrote 17 figures to
-``runs/signoff.csv`` instead of comparing them.
+  0.84029 % (at most 2), 5.88 mV at g_core[2].u_core.u_imem.u_macro (184.034, 188.688)
+  0.80771 % (at most 2), 5.65 mV at u_extractor.u_graph.u_macro (10.52, 198.336)
 
 .. list-table::
    :header-rows: 1
@@ -94,25 +77,25 @@ no antenna rules), ``rebuilt`` (no committed view), ``levels`` (one level),
    * - Figure
      - Value
    * - Setup slack, ``func``, SS / TT / FF
-     - +18.3 / +144.9 / +201.5 ps (e)
+     - +43.7 / +153.2 / +204.9 ps (e)
    * - Setup slack, ``shift``, SS / TT / FF
-     - +427.6 / +534.4 / +594.6 ps (e)
-   * - Hold slack, both modes, SS / TT / FF (5 ps uncertainty)
-     - +22.0 / +14.4 / +7.3 ps (e)
-   * - Worst transition, SS / FF (150 ps)
-     - 120.7 / 80.9 ps
-   * - Farthest ``clk`` port register from the registers' mean arrival, SS (at most 41.7 ps)
-     - 10.1 ps
-   * - Clock slew at the registers, TT (60 ps)
-     - 31.8 ps
+     - +356.6 / +483.1 / +554.5 ps (e)
+   * - Hold slack, both modes, SS / TT / FF
+     - +21.4 / +14.3 / +9.0 ps (e)
+   * - Worst transition, SS / FF
+     - 125.9 / 78.0 ps
+   * - Farthest ``clk`` port register from the registers' mean arrival
+     - 14.5 ps
+   * - Clock slew at the registers, TT
+     - 26.1 ps
    * - Placed cells, cell area, utilization
-     - 135,441, 20,849 um2, 66.9%
+     - 134,078, 20,782 um2, 66.8%
    * - Router and DRC deck violations
      - 0 and 0
    * - Power at the workload, TT
-     - 110.1 mW, SRAMs 92.3 mW (e)
+     - 110.3 mW, SRAMs 92.3 mW, clock 11.1 mW (e)
    * - Static drop, VDD / VSS (2%; share 1%)
-     - 1.04% / 1.19% (e)
+     - 0.84% / 0.81% (e)
    * - Coverage, lines / branches
      - 99.0% / 98.4%
    * - Mutants, all / control logic
@@ -120,52 +103,96 @@ no antenna rules), ``rebuilt`` (no committed view), ``levels`` (one level),
 
 (e) marks an estimate, as above.
 
+The release compared each recorded figure with ``runs/signoff.csv``::
+
+  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+  measured: 0 recorded figures were not measured
+  bench_cycles: 73881, recorded as 73881 (within 1.48e+03)
+  bench_cycles_per_header: 32, recorded as 32 (within 0.64)
+  bench_workload_end_ns: 49868, recorded as 49868 (within 997)
+  bench_workload_start_ns: 44553, recorded as 44553 (within 891)
+  cell_area_um2: 20782, recorded as 20782 (within 416)
+  core_area_um2: 55808, recorded as 55808 (within 1.12e+03)
+  die_area_um2: 57885, recorded as 57885 (within 1.16e+03)
+  excepted_endpoints: 352, recorded as 352 (within 0.02)
+  exceptions: 14, recorded as 14 (within 0.02)
+  hold_slack_ns: 0.00901, recorded as 0.00901 (within 0.0167)
+  max_delays_ns: 0.833, recorded as 0.833 (within 0.0167)
+  period_ns: 0.833, recorded as 0.833 (within 0.0167)
+  power_mw: 110.26, recorded as 110.26 (within 2.21)
+  setup_slack_ns: 0.043719, recorded as 0.043719 (within 0.0167)
+  synth_cells: 91281, recorded as 91281 (within 1.83e+03)
+  timed_endpoints: 1.1695e+05, recorded as 1.1695e+05 (within 2.34e+03)
+  wire_length_um: 1.4818e+06, recorded as 1.4768e+06 (within 2.95e+04)
+
 B0
 --
 
-``signoff run signoff/hpe_b0.toml -j 14 --record`` on the same build took
-5,013 s and ended with::
+The whole run with ``--record``::
 
-  SIGNOFF OPEN hpe_b0 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS hpe_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Passed: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``.
-Open: ``goals``. Failed: none.
+Passed: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals``.
+Open: none. Failed: none.
 Not applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults``, ``record``.
 
-The goals of B0::
+Its goals (throughput, frozen outline twice, drop share, changed cells)::
 
   32 (at most 32)
   57885 (at least 57885)
   57885 (at most 57886)
-  1.1919 (at most 1)
-  103 (at most 2500)
+  0.84029 (at most 1)
+  87 (at most 2500)
 
-The drop::
+The frozen table against A0's routed DEF: 0 changes in each of
+``clock_tree``, ``placement``, ``logic``, ``ports``, ``pins``,
+``pin_order`` and ``outline``.
 
-  1.0383 % (at most 2), 7.27 mV at u_extractor.u_graph.u_macro (10.52, 198.72)
-  1.1919 % (at most 2), 8.34 mV at u_modifier.u_memory.u_macro (262.936, 198.336)
+.. list-table::
+   :header-rows: 1
 
-The frozen table, against A0's routed DEF::
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS / TT / FF
+     - +43.7 / +152.9 / +204.9 ps (e)
+   * - Setup slack, ``shift``, SS / TT / FF
+     - +356.6 / +482.8 / +554.5 ps (e)
+   * - Hold slack, both modes, SS / TT / FF
+     - +16.5 / +9.4 / +4.0 ps (e)
+   * - Worst transition, SS / FF
+     - 91.4 / 78.0 ps
+   * - Farthest ``clk`` port register from the registers' mean arrival
+     - 14.5 ps
+   * - Clock slew at the registers, TT
+     - 26.1 ps
+   * - Placed cells, cell area, utilization
+     - 134,165, 20,789 um2, 66.8%
+   * - Router and DRC deck violations
+     - 0 and 0
+   * - Power at the workload, TT
+     - 110.3 mW, SRAMs 92.3 mW, clock 11.1 mW (e)
+   * - Static drop, VDD / VSS (2%; share 1%)
+     - 0.84% / 0.81% (e)
+   * - Coverage, lines / branches
+     - 99.0% / 98.4%
+   * - Mutants, all / control logic
+     - 90% / 95%
 
-  clock_tree: 0 changes
-  placement: 0 changes
-  logic: 0 changes
-  ports: 0 changes
-  pins: 0 changes
-  pin_order: 0 changes
-  outline: 0 changes
+The release run of ``signoff/hpe_b0.toml``::
 
-Setup slack at SS in ``func`` is +18.8 ps (e), hold slack at FF with the
-10 ps uncertainty +2.1 ps (e), power 110.1 mW (e).
+  not finished
+
+The run had not finished when this record was written.
+
 ``runs/b0.rst`` has the before-and-after table.
 
 Worst paths
 -----------
 
-From ``make worst-paths`` on A0's routed database with the sign-off run's
-own parasitics (its worst setup slack is 0.3 ps from sign-off's). Depth
-counts the cells after the launching register, buffers included. Places are
-the lower-left corners of the start and end cells, in um.
+From ``make worst-paths`` on A0's routed database with the parasitics of
+the A0 slack run above (its worst setup slack is 0.2 ps from sign-off's).
+Depth counts the cells after the launching register, buffers included.
+Places are the lower-left corners of the start and end cells, in um.
 
 Setup at SS, ``func``:
 
@@ -178,36 +205,36 @@ Setup at SS, ``func``:
      - At
      - End
      - At
-   * - +18.6
-     - 12
-     - ``in_tvalid``
-     - port 0,122
-     - ``u_ingress.in_tready$_DFF_P_/D``
-     - 24,122
-   * - +20.3
-     - 9
-     - ``in_tvalid``
-     - port 0,122
-     - ``u_ingress.discard$_DFF_P_/D``
-     - 22,123
-   * - +28.0
-     - 19
-     - ``g_core[1].u_core.fwd_b_x[0]$_DFF_P_/QN``
-     - 35,84
-     - ``g_core[1].u_core.result_m1[28]$_DFF_P_/D``
-     - 27,95
-   * - +28.6
-     - 18
-     - ``g_core[1].u_core.fwd_b_x[0]$_DFF_P_/QN``
-     - 35,84
-     - ``g_core[1].u_core.result_m1[29]$_DFF_P_/D``
-     - 27,95
-   * - +30.0
-     - 19
-     - ``u_modifier.u_program.e2_terms[72]$_DFFE_PP_/QN``
-     - 240,23
-     - ``u_modifier.u_program.sum_value[18]$_DFFE_PP_/D``
-     - 230,13
+   * - +43.5
+     - 21
+     - ``g_core[3].u_core.fwd_a_x[3]$_DFF_P_/QN``
+     - 90,22
+     - ``clockgate$_347/ENA``
+     - 161,27
+   * - +45.1
+     - 23
+     - ``u_extractor.u_graph.rdata[54]$_DFFE_PP_/QN``
+     - 23,165
+     - ``u_extractor.u_graph.addr_q[0]$_DFFE_PP_/D``
+     - 29,177
+   * - +45.3
+     - 23
+     - ``u_extractor.u_graph.rdata[54]$_DFFE_PP_/QN``
+     - 23,165
+     - ``u_extractor.u_graph.addr_q[5]$_DFFE_PP_/D``
+     - 30,176
+   * - +45.3
+     - 22
+     - ``u_extractor.u_graph.rdata[54]$_DFFE_PP_/QN``
+     - 23,165
+     - ``u_extractor.u_graph.addr_q[4]$_DFFE_PP_/D``
+     - 30,174
+   * - +46.6
+     - 23
+     - ``u_extractor.u_graph.rdata[54]$_DFFE_PP_/QN``
+     - 23,165
+     - ``u_extractor.u_graph.addr_q[2]$_DFFE_PP_/D``
+     - 29,175
 
 Hold at FF, ``func``:
 
@@ -220,36 +247,36 @@ Hold at FF, ``func``:
      - At
      - End
      - At
-   * - +7.3
+   * - +9.0
      - 0
-     - ``g_core[1].u_core.u_mmio.ft_rdata[60]$_DFF_P_/QN``
-     - 145,86
-     - ``u_flow_table.u_xbar.rsp_data[444]$_DFF_P_/SI``
-     - 147,86
-   * - +7.9
+     - ``u_modifier.g_window[1].u_window.g_beat[2].row[116]$_DFFE_PP_/QN``
+     - 268,8
+     - ``u_modifier.g_window[0].u_window.g_beat[1].row[116]$_DFFE_PP_/SI``
+     - 266,8
+   * - +9.0
      - 0
-     - ``g_core[1].u_core.u_mmio.ometa_lo[31]$_DFF_P_/QN``
-     - 149,70
-     - ``g_core[0].u_core.u_mmio.hdr_trunc$_DFFE_PP_/SI``
-     - 149,70
-   * - +8.7
+     - ``u_ingress.beat_data[136]$_DFFE_PP_/QN``
+     - 7,64
+     - ``u_ingress.win_data[134]$_DFFE_PP_/SI``
+     - 8,64
+   * - +9.1
      - 0
-     - ``g_core[0].u_core.u_mmio.meta[25]$_DFFE_PP_/QN``
-     - 131,76
-     - ``u_flow_table.g_bank[5].u_bank.write_data_b[17]$_DFF_P_/SI``
-     - 131,79
-   * - +8.7
+     - ``u_flow_table.wdata[444]$_DFFE_PP_/QN``
+     - 146,85
+     - ``u_flow_table.u_xbar.rsp_data[412]$_DFF_P_/SI``
+     - 146,88
+   * - +9.4
      - 0
-     - ``u_extractor.g_window[1].g_beat[2].row[100]$_DFF_P_/QN``
-     - 47,156
-     - ``u_extractor.g_window[1].g_beat[1].row[100]$_DFF_P_/SI``
-     - 47,157
-   * - +8.9
+     - ``g_core[1].u_core.u_regfile.g_reg[21].value[27]$_DFF_P_/QN``
+     - 23,77
+     - ``g_core[1].u_core.u_regfile.g_reg[23].value[26]$_DFF_P_/SI``
+     - 22,76
+   * - +9.5
      - 0
-     - ``u_flow_table.g_bank[0].u_bank.u_sram.rdata[37]$_DFFE_PP_/QN``
-     - 145,82
-     - ``u_flow_table.g_bank[2].u_bank.u_sram.rdata[41]$_DFFE_PP_/SI``
-     - 147,77
+     - ``u_modifier.entry_data[452]$_DFFE_PP_/QN``
+     - 183,19
+     - ``bus_res_data[7]$_DFF_P_/SI``
+     - 182,19
 
 Hold at FF, ``shift``:
 
@@ -262,114 +289,101 @@ Hold at FF, ``shift``:
      - At
      - End
      - At
-   * - +7.3
+   * - +9.0
      - 0
-     - ``g_core[1].u_core.u_mmio.ft_rdata[60]$_DFF_P_/QN``
-     - 145,86
-     - ``u_flow_table.u_xbar.rsp_data[444]$_DFF_P_/SI``
-     - 147,86
-   * - +7.9
+     - ``u_modifier.g_window[1].u_window.g_beat[2].row[116]$_DFFE_PP_/QN``
+     - 268,8
+     - ``u_modifier.g_window[0].u_window.g_beat[1].row[116]$_DFFE_PP_/SI``
+     - 266,8
+   * - +9.0
      - 0
-     - ``g_core[1].u_core.u_mmio.ometa_lo[31]$_DFF_P_/QN``
-     - 149,70
-     - ``g_core[0].u_core.u_mmio.hdr_trunc$_DFFE_PP_/SI``
-     - 149,70
-   * - +8.7
+     - ``u_ingress.beat_data[136]$_DFFE_PP_/QN``
+     - 7,64
+     - ``u_ingress.win_data[134]$_DFFE_PP_/SI``
+     - 8,64
+   * - +9.1
      - 0
-     - ``g_core[0].u_core.u_mmio.meta[25]$_DFFE_PP_/QN``
-     - 131,76
-     - ``u_flow_table.g_bank[5].u_bank.write_data_b[17]$_DFF_P_/SI``
-     - 131,79
-   * - +8.7
+     - ``u_flow_table.wdata[444]$_DFFE_PP_/QN``
+     - 146,85
+     - ``u_flow_table.u_xbar.rsp_data[412]$_DFF_P_/SI``
+     - 146,88
+   * - +9.4
      - 0
-     - ``u_extractor.g_window[1].g_beat[2].row[100]$_DFF_P_/QN``
-     - 47,156
-     - ``u_extractor.g_window[1].g_beat[1].row[100]$_DFF_P_/SI``
-     - 47,157
-   * - +8.9
+     - ``g_core[1].u_core.u_regfile.g_reg[21].value[27]$_DFF_P_/QN``
+     - 23,77
+     - ``g_core[1].u_core.u_regfile.g_reg[23].value[26]$_DFF_P_/SI``
+     - 22,76
+   * - +9.5
      - 0
-     - ``u_flow_table.g_bank[0].u_bank.u_sram.rdata[37]$_DFFE_PP_/QN``
-     - 145,82
-     - ``u_flow_table.g_bank[2].u_bank.u_sram.rdata[41]$_DFFE_PP_/SI``
-     - 147,77
+     - ``u_modifier.entry_data[452]$_DFFE_PP_/QN``
+     - 183,19
+     - ``bus_res_data[7]$_DFF_P_/SI``
+     - 182,19
 
-What limits the clock. The two worst setup ends are the ingress
-acceptance: ``in_tvalid`` arrives 375 ps after the clock at the west pins
-and decides, through 9 to 12 cells, whether the next beat is taken
-(``in_tready``) or dropped. The next ones, 10 ps behind, are logic of 19
-cells inside the core (the forwarded operand into the execute result) and
-the modifier (the checksum sum of the edit program). The offset loop of the
-extractor, which the plan expected to bind, is not among the five. A faster
-speed grade would have to take ``in_tvalid`` out of the same-cycle
-acceptance decision (register it, or take the input budget below 375 ps)
-and split the core's forward-and-execute path and the modifier's checksum
-sum over two cycles. SLVT, at 7.2% of cells against the 35% cap, is a
-reserve that this build leaves unused; its gain on these paths was not
-measured.
 
-The core whose execute path is third (``g_core[1]``) has those registers
-in the west region, beyond the west flank, beside the extractor. The placer
-put part of that core there, while its memories stand in the west flank's
-column; the path itself is local.
+What limits the clock. The worst setup end is now a clock gate's enable
+in core 3, 21 cells from the forwarded operand, whose registers lie 71 um
+apart; the next four are the extractor's parse-graph read data into the
+next fetch address (the type field's next state, DR-02), 23 cells. The
+ingress acceptance from ``in_tvalid``, which was the worst path on the
+earlier grid, keeps 49.2 ps in its port budget. Compared with a712690, the
+clock tree is larger (2,919 cells against 1,757) and its latency at the
+port registers 60 ps longer at SS, as the tree builder followed the moved
+placement; the port budgets count from the registers' mean arrival, and
+every port group keeps its margin (README). SLVT, at 7.0% of cells against
+the 35% cap, is a reserve that this build leaves unused.
 
 The five worst hold ends are the same in both modes: scan stitches from one
 flop's output to the next flop's scan input, with no cell between, in the
-centre and the extractor windows. Hold is repaired to a 10 ps margin over
-the 5 ps uncertainty in the flow, and these ends keep 7 to 9 ps.
+modifier's window, the ingress and the crossbar. Hold is repaired to a
+10 ps margin over the 5 ps uncertainty in the flow, and these ends keep 9 ps.
 
-Against the README
-------------------
-
-The README's table now quotes this run. Against the figures that it gave
-before, from the build of 76336c1 and its whole run:
+Against the previous record
+---------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 76336c1
-     - a712690 (this run)
+     - a712690
+     - fb428bc
      - Why it moved
-   * - Setup slack, ``func``, SS
-     - +29.8 ps
-     - +18.3 ps
-     - The memory grid changed the placement: the worst path is now the ingress acceptance
-   * - Hold slack, FF
-     - +8.9 ps
-     - +7.3 ps
-     - Same cause; both meet the 5 ps uncertainty
    * - Static drop, VDD / VSS
-     - 1.71% / 1.68% (after the new feed rows)
      - 1.04% / 1.19%
-     - Memory grid (``ir_drop.rst``)
-   * - Placed cells
-     - 133,301
-     - 135,441
-     - More hold buffers (15,465 against 12,734)
+     - 0.84% / 0.81%
+     - Extra M7 pairs over the corner SRAMs (``ir_drop.rst``)
+   * - Setup slack, ``func``, SS
+     - +18.3 ps
+     - +43.7 ps
+     - The placement moved with the router's capacity under the new M7 straps
+   * - Hold slack, FF
+     - +7.3 ps
+     - +9.0 ps
+     - Same cause
+   * - Clock tree cells, ``clk`` latency at the port registers (SS)
+     - 1,757, 316 to 331 ps
+     - 2,919, 377 to 400 ps
+     - Same cause; the tree builder made more, smaller clusters
    * - Hold buffers, share of cell area
-     - 4.8%
-     - 5.9%
-     - As above
-   * - SLVT share
-     - 8.2%
-     - 7.2%
-     -
+     - 15,465, 5.9%
+     - 13,010, 5.0%
+     - Same cause
+   * - Placed cells
+     - 135,441
+     - 134,078
+     - Fewer hold buffers, more clock buffers
    * - Power at the workload
-     - 111.6 mW
      - 110.1 mW
-     - Clock power 10.9 against 12.4 mW; not analysed further
-   * - Coverage, mutants
-     - 99.0% / 98.4%, 90% / 95%
-     - the same
-     - Same RTL and bench
+     - 110.3 mW
+     -
+   * - B0 cells added
+     - 103
+     - 87
+     - 25 pins over 100 ps at SS before the change order, against 11
 
 Not run
 -------
 
-* ``signoff run --release`` on either configuration. Sign-off compares a
-  release with the recorded figures, so a release needs a recorded whole
-  run first (``--record`` and ``--release`` can't share a run), and a third
-  and fourth whole run did not fit this session. With the drop share open,
-  a release run would fail on it in any case.
-* A single ``make signoff`` pass that runs B0's whole run itself; see above.
+* A whole A0 run with ``--record`` on fb428bc: the records were renewed by
+  the partial runs above, and the release run is A0's whole run.
 * Current density in the grid, which sign-off leaves to the project.

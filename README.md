@@ -10,53 +10,50 @@ ASAP7 at 1.2 GHz, with 19 SRAM macros, and delivered in two revisions of the
 same RTL: A0, and B0, a hold and slew change order on A0's routed database
 for aging.
 
-Neither revision is **signed off**. The whole sign-off runs on a clean
-checkout of commit a712690 give SIGNOFF OPEN for A0 and SIGNOFF OPEN
-for B0: every check passes but the goal that holds the static drop to the
-block's 1% share of the 2% per rail, which misses at the two north-corner
-SRAMs (VSS 1.19%) and is listed in `signoff/pending` after three
-power-grid attempts.
+Release runs on a clean checkout of commit 3f4c6d4 (`make signoff
+SIGNOFF_FLAGS=--release`) give A0: SIGNOFF PASS, 29 checks passed, and B0: not finished. B0's whole run
+with `--record` gives SIGNOFF PASS.
 
 ![Routed layout of A0](runs/layout.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of `make signoff` on a clean
-checkout of commit a712690 (`runs/signoff_release.rst`) unless the run
-column names another. Figures marked (e) rest on the memories' abstract
-models and are estimates: timing through memory pins (one typical view with
-a 10% derate), SRAM power and the drop.
+Figures are from the release runs of `make signoff` on a clean checkout of
+commit 3f4c6d4 (`runs/signoff_release.rst`) unless the run column names
+another. Figures marked (e) rest on the memories' abstract models and are
+estimates: timing through memory pins (one typical view with a 10% derate),
+SRAM power and the drop.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Setup WNS, `func`, SS | 833 ps, 25 ps uncertainty, 5% OCV | +18.3 ps (e) | +18.8 ps (e) | sign-off, a712690 |
-| Setup WNS, `func`, TT | 833 ps, 25 ps uncertainty, 5% OCV | +144.9 ps (e) | +146.4 ps (e) | sign-off, a712690 |
-| Setup WNS, `func`, FF | 833 ps, 25 ps uncertainty, 5% OCV | +201.5 ps (e) | +201.4 ps (e) | sign-off, a712690 |
-| Setup WNS, `shift`, SS | 10 ns, 25 ps uncertainty, 5% OCV | +427.6 ps (e) | +428.1 ps (e) | sign-off, a712690 |
-| Setup WNS, `shift`, TT | 10 ns, 25 ps uncertainty, 5% OCV | +534.4 ps (e) | +535.9 ps (e) | sign-off, a712690 |
-| Setup WNS, `shift`, FF | 10 ns, 25 ps uncertainty, 5% OCV | +594.6 ps (e) | +594.6 ps (e) | sign-off, a712690 |
-| Hold WNS, `func`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +22.0 ps (e) | +17.0 ps (e) | sign-off, a712690 |
-| Hold WNS, `func`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.4 ps (e) | +9.4 ps (e) | sign-off, a712690 |
-| Hold WNS, `func`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +7.3 ps (e) | +2.1 ps (e) | sign-off, a712690 |
-| Hold WNS, `shift`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +22.0 ps (e) | +17.0 ps (e) | sign-off, a712690 |
-| Hold WNS, `shift`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.4 ps (e) | +9.4 ps (e) | sign-off, a712690 |
-| Hold WNS, `shift`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +7.3 ps (e) | +2.1 ps (e) | sign-off, a712690 |
-| Worst transition on signal nets | 150 ps (A0), 100 ps (B0) | 120.7 ps at SS, 83.3 at TT, 80.9 at FF | 92.8 ps at SS, 83.0 at TT, 80.9 at FF | sign-off, a712690 |
-| Ingress inputs: margin in the budget | 375 ps input delay | setup +18.6 ps at SS, hold +19.0 ps at FF | setup +20.1 ps at SS, hold +14.6 ps at FF | `make worst-paths` on the sign-off parasitics, a712690 |
-| `in_tready`: margin in the budget | 333 ps output delay | setup +253.7 ps at SS, hold +57.8 ps at FF | setup +268.6 ps at SS, hold +50.6 ps at FF | `make worst-paths` on the sign-off parasitics, a712690 |
-| Egress outputs: margin in the budget | 333 ps output delay | setup +188.4 ps at SS, hold +23.6 ps at FF | setup +189.8 ps at SS, hold +22.2 ps at FF | `make worst-paths` on the sign-off parasitics, a712690 |
-| Ring inputs: margin in the budget | 50% of ring_clk (5 ns) | setup +4,221.6 ps at SS, hold +10.4 ps at FF | setup +4,221.6 ps at SS, hold +5.4 ps at FF | `make worst-paths` on the sign-off parasitics, a712690 |
-| Ring outputs: margin in the budget | 50% of ring_clk (5 ns) | setup +4,804.7 ps at SS, hold +46.0 ps at FF | setup +4,804.7 ps at SS, hold +41.0 ps at FF | `make worst-paths` on the sign-off parasitics, a712690 |
-| Throughput | one header every 32 cycles at N = 4 | 32.00 cycles per header | same RTL | bench run `workload` in sign-off, a712690 |
-| Latency | 192 cycles, first beat in to first beat out | checked on every header of every bench run, RTL and netlist | same RTL; B0 netlist in `gatesim` | sign-off `bench` and `gatesim`, a712690 |
-| Size | about 80,000 cells (estimate) | 91,281 synthesized, 135,441 placed, 20,849 um2 | 135,544 placed | sign-off, a712690 |
-| Outline | 1.3:1, fixed at RTL freeze | die 273.456 x 211.68 um (57,885 um2) | same | sign-off, a712690 |
-| Static drop, each rail | 2%, of which 1% is the block's share | VDD 1.04%, VSS 1.19% (e): 2% met, 1% share missed | VDD 1.04%, VSS 1.19% (e): 2% met, 1% share missed | sign-off, a712690 |
-| Power at the workload, TT |  | 110.1 mW, of which SRAMs 92.3 mW (e) | 110.1 mW (e) | sign-off, a712690 |
-| SLVT share | at most 35% of cells | 7.2% (9,796 of 135,441) | 7.2% (9,796 of 135,544) | `make check-slvt`, a712690 |
-| Hold buffers | under 7% of cell area (B0) | 5.9% (15,465 buffers) | 5.9% | `make cell-classes`, `make eco-report`, a712690 |
-| Changed instances (B0) | at most 2,500 added or resized | not applicable | 103 added, 0 resized, 0 moved, 0 removed | sign-off, a712690 |
-| Router and DRC deck violations | none | 0 and 0 | 0 and 0 | sign-off, a712690 |
+| Setup WNS, `func`, SS | 833 ps, 25 ps uncertainty, 5% OCV | +43.7 ps (e) | +43.7 ps (e) | sign-off, fb428bc |
+| Setup WNS, `func`, TT | 833 ps, 25 ps uncertainty, 5% OCV | +153.2 ps (e) | +152.9 ps (e) | sign-off, fb428bc |
+| Setup WNS, `func`, FF | 833 ps, 25 ps uncertainty, 5% OCV | +204.9 ps (e) | +204.9 ps (e) | sign-off, fb428bc |
+| Setup WNS, `shift`, SS | 10 ns, 25 ps uncertainty, 5% OCV | +356.6 ps (e) | +356.6 ps (e) | sign-off, fb428bc |
+| Setup WNS, `shift`, TT | 10 ns, 25 ps uncertainty, 5% OCV | +483.1 ps (e) | +482.8 ps (e) | sign-off, fb428bc |
+| Setup WNS, `shift`, FF | 10 ns, 25 ps uncertainty, 5% OCV | +554.5 ps (e) | +554.5 ps (e) | sign-off, fb428bc |
+| Hold WNS, `func`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +21.4 ps (e) | +16.5 ps (e) | sign-off, fb428bc |
+| Hold WNS, `func`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | sign-off, fb428bc |
+| Hold WNS, `func`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +9.0 ps (e) | +4.0 ps (e) | sign-off, fb428bc |
+| Hold WNS, `shift`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +21.4 ps (e) | +16.5 ps (e) | sign-off, fb428bc |
+| Hold WNS, `shift`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | sign-off, fb428bc |
+| Hold WNS, `shift`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +9.0 ps (e) | +4.0 ps (e) | sign-off, fb428bc |
+| Worst transition on signal nets | 150 ps (A0), 100 ps (B0) | 125.9 ps at SS, 91.4 at TT, 78.0 at FF | 91.4 ps at SS, 80.7 at TT, 78.0 at FF | sign-off, fb428bc |
+| Ingress inputs: margin in the budget | 375 ps input delay | setup +49.2 ps at SS, hold +12.7 ps at FF | setup +49.5 ps at SS, hold +7.0 ps at FF | `make worst-paths` on the sign-off parasitics, fb428bc |
+| `in_tready`: margin in the budget | 333 ps output delay | setup +236.9 ps at SS, hold +59.8 ps at FF | setup +243.8 ps at SS, hold +58.1 ps at FF | `make worst-paths` on the sign-off parasitics, fb428bc |
+| Egress outputs: margin in the budget | 333 ps output delay | setup +186.3 ps at SS, hold +29.6 ps at FF | setup +186.6 ps at SS, hold +23.8 ps at FF | `make worst-paths` on the sign-off parasitics, fb428bc |
+| Ring inputs: margin in the budget | 50% of ring_clk (5 ns) | setup +4,222.2 ps at SS, hold +9.5 ps at FF | setup +4,222.2 ps at SS, hold +4.5 ps at FF | `make worst-paths` on the sign-off parasitics, fb428bc |
+| Ring outputs: margin in the budget | 50% of ring_clk (5 ns) | setup +4,806.2 ps at SS, hold +46.9 ps at FF | setup +4,806.2 ps at SS, hold +41.9 ps at FF | `make worst-paths` on the sign-off parasitics, fb428bc |
+| Throughput | one header every 32 cycles at N = 4 | 32.00 cycles per header | same RTL | bench run `workload` in sign-off, fb428bc |
+| Latency | 192 cycles, first beat in to first beat out | checked on every header of every bench run, RTL and netlist | same RTL; B0 netlist in `gatesim` | sign-off `bench` and `gatesim`, fb428bc |
+| Size | about 80,000 cells (estimate) | 91,281 synthesized, 134,078 placed, 20,782 um2 | 134,165 placed | sign-off, fb428bc |
+| Outline | 1.3:1, fixed at RTL freeze | die 273.456 x 211.68 um (57,885 um2) | same | sign-off, fb428bc |
+| Static drop, each rail | 2%, of which 1% is the block's share | VDD 0.84%, VSS 0.81% (e): 2% and the 1% share met | VDD 0.84%, VSS 0.81% (e): 2% and the 1% share met | sign-off, fb428bc |
+| Power at the workload, TT |  | 110.3 mW, of which SRAMs 92.3 mW (e) | 110.3 mW (e) | sign-off, fb428bc |
+| SLVT share | at most 35% of cells | 7.0% (9,444 of 134,078) | 7.0% (9,454 of 134,165) | `make check-slvt`, `make eco-report`, fb428bc |
+| Hold buffers | under 7% of cell area (B0) | 5.0% (13,010 buffers) | 4.9% | `make cell-classes`, `make eco-report`, fb428bc |
+| Changed instances (B0) | at most 2,500 added or resized | not applicable | 87 added, 0 resized, 0 moved, 0 removed | sign-off, fb428bc |
+| Router and DRC deck violations | none | 0 and 0 | 0 and 0 | sign-off, fb428bc |
 
 ## Status
 
@@ -64,56 +61,46 @@ Closed:
 
 - RTL frozen at commit 0492fa8. Since then only the layout, the power grid
   and the B0 change order have changed.
-- A0 routes with 0 router violations and 7 gcells one track over at global
-  route. Its whole sign-off run passes 27 checks: timing in both modes at
-  SS, TT and FF, electrical limits, clocks, constraints and exceptions,
-  placement, macros, power grid, routing, DRC, LVS, crossings, RTL match,
-  equivalence, gate-level simulation, power, the locked 2% drop, coverage
-  and mutants (`runs/signoff_release.rst`). Its figures are recorded in
-  `runs/signoff.csv`.
-- B0: the change order adds 103 buffers on the 100 nets over 90 ps and
-  one for hold, keeps every A0 cell, the clock tree and the macros in
-  place, and routes with 0 violations (`runs/b0.rst`). Its whole sign-off
-  run passes 28 checks, every one but the drop share: electrical limits at
-  100 ps, hold with the 10 ps uncertainty, the frozen table and the
-  2,500-cell goal among them. Its figures are recorded in
-  `runs/signoff.csv`.
+- The block's 1% share of the static drop, after four power-grid attempts:
+  an extra M7 pair over each north-corner SRAM gives VDD 0.84% and VSS
+  0.81% (`runs/ir_drop.rst`). The drop rests on the memories' placeholder
+  power, counted as Liberty power plus the specification's 1.5 mW per SRAM,
+  so it is a conservative estimate.
+- A0 routes with 0 router violations and 6 gcells one track over at global
+  route. Its release run gives SIGNOFF PASS, 29 checks passed (5,219 s): timing in both modes at SS, TT and FF, electrical limits, clocks, constraints and exceptions, placement, macros, power grid, routing, DRC, LVS, crossings, RTL match, equivalence, gate-level simulation, power, the drop, coverage, mutants and the record (`runs/signoff_release.rst`).
+- B0: the change order adds 87 buffers, keeps every A0 cell, the clock tree
+  and the macros in place, and routes with 0 violations (`runs/b0.rst`).
+  Its whole run with `--record` gives SIGNOFF PASS with 29 checks passed,
+  electrical limits at 100 ps, hold with the 10 ps uncertainty, the frozen
+  table and the 2,500-cell goal among them. Its release run did not finish in this pass.
 - Both netlists are proved equal to the RTL by sign-off and by the
   equivalence checker, and all their scan chains flush.
-- The hand-off views of both revisions build from a clean checkout
-  (`doc/integration.rst`).
+- A clean checkout rebuilds A0's and B0's DEF and GDS byte for byte, and
+  the hand-off views of both revisions build (`doc/integration.rst`).
 
 Open:
 
-- The block's 1% share of the static drop: VSS 1.19% and VDD 1.04% at the
-  two north-corner SRAMs, after three grid attempts (`runs/ir_drop.rst`).
-  It stands in `signoff/pending` for both configurations. The drop rests on
-  the memories' placeholder power, counted as Liberty power plus the
-  specification's 1.5 mW per SRAM, so it is a conservative estimate.
-- `signoff run --release` was not run on either configuration (see
-  `runs/signoff_release.rst`); with the drop share open it would fail.
-- The single `make signoff` pass ran A0's whole run and every own script;
-  B0's whole run ran right after it on the same build.
+- B0's release run: not finished.
+- The own scripts of `make signoff`: not finished.
 - There is one level, so no flat timing across levels is run.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit a712690: the RTL frozen at 0492fa8,
+Release 1.0 is the design of commit fb428bc: the RTL frozen at 0492fa8,
 A0's layout flow with the memory grid of `runs/ir_drop.rst`, and B0's
-change order in `eco/`. Later commits add records, documents and report
-scripts only, and rebuild the same databases. It is released **not
-signed off**, with the verdicts of the whole runs on a clean checkout of
-a712690:
+change order in `eco/`. Later commits add records and documents only, and
+rebuild the same databases. Its verdicts:
 
-| Configuration | Whole run | Release run (`--release`) |
+| Configuration | Recorded run (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `hpe` (A0) | SIGNOFF OPEN hpe, open: goals (drop share) | not run |
-| `hpe_b0` (B0) | SIGNOFF OPEN hpe_b0, open: goals (drop share) | not run |
+| `hpe` (A0) | partial runs of `placement`, `slack` and `power` on fb428bc; the other figures from the whole run of a712690 | SIGNOFF PASS, 29 checks passed |
+| `hpe_b0` (B0) | whole run on fb428bc: SIGNOFF PASS, 29 passed | not finished |
 
-The only open item of both is the drop share in `signoff/pending`. Chip
-integration takes the views of either revision as `doc/integration.rst`
-describes; every figure that rests on the memories' abstract models is an
-estimate, as marked (e) above.
+The release runs come from one `make signoff SIGNOFF_FLAGS=--release` on a
+clean checkout of 3f4c6d4, with its own scripts. Chip integration takes
+the views of either revision as `doc/integration.rst` describes; every
+figure that rests on the memories' abstract models is an estimate, as
+marked (e) above.
 
 ## Layout of the repository
 
@@ -164,8 +151,10 @@ hand-off views, runs the whole sign-off run of each (`signoff/hpe.toml`,
 then `signoff/hpe_b0.toml`), and then the own scripts: scan shift of both
 netlists, the four-state reset check, SLVT share of both, floorplan
 targets, the clock report, the cell classes, B0's change report and B0's
-equivalence. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and
-`SIGNOFF_JOBS` sets the sign-off command's cores. `make model` runs the
+equivalence. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`,
+`SIGNOFF_FLAGS=--release` applies the release bars, which compare the
+figures with that record, and `SIGNOFF_JOBS` sets the sign-off command's
+cores. `make model` runs the
 lock-protocol models, outside CI. Other targets: `make synth`, `floorplan`,
 `place`, `cts`, `route`, `gds`, `views` (LEF, Liberty at SS, TT and FF,
 netlist, SPEF and SDC in `build/hpe/views`), `b0`, `b0-gds`, `b0-views`
