@@ -8,9 +8,11 @@ on VDD and 1.68% on VSS, inside the 2% but over the share. Standard cells
 saw at most 5.5 mV; the two north-corner SRAMs (parse graph and edit program)
 reached 12.0 mV and the eight core memories 7.7 to 8.7 mV.
 
-Every figure here comes from sign-off's ``power`` and ``ir`` checks, each run
-with ``signoff run signoff/hpe.toml --only power,ir`` on its own ``--out``,
-at the sustained workload's activity at TT. Each SRAM draws 3.36 mW in
+Every figure here comes from sign-off's ``power`` and ``ir`` checks at the
+sustained workload's activity at TT: for attempts 1 to 3 each run with
+``signoff run signoff/hpe.toml --only power,ir`` on its own ``--out``, and
+for attempt 4 A0's release run. The scratch analysis of attempt 4 below is
+the one exception. Each SRAM draws 3.36 mW in
 them, its Liberty power and the specification's 1.5 mW counted together,
 and the memory models are abstract, so SRAM power and every drop below are
 conservative estimates.
@@ -115,18 +117,21 @@ analysis: its straps replace the core's over the memory and end at its
 edge, so the memory's grid is an island that reaches the core only through
 the top's M8, and the drop analysis stops on the unconnected shapes.
 
-Before the flow was run, the change was judged with the sign-off script's
-own drop analysis on attempt 1's routed database with the new grid in place
-of the old one (the same instance power, feed points from the new M7
-straps). It reproduced attempt 1 exactly (7.27 mV VDD, 8.34 mV VSS) and gave
+Before the flow was run, the change was judged by a scratch analysis with
+the same solver, layer resistances, instance power and feed-point rule as
+sign-off's, on attempt 1's routed database with its grid taken up and built
+again with the extra pairs. On the unchanged grid it reproduced attempt 1
+exactly (7.27 mV VDD, 8.34 mV VSS) and gave
 5.88 mV (0.84%) and 5.65 mV (0.81%) with the extra pairs. The worst node is
 then a core memory, not a corner SRAM.
 
-The extra pairs take about 3.6 um of M7 in each corner column. Global
-routing left 6 gcells one track over (7 before), detailed routing ended
-with 0 violations, and the placement, which reads the router's capacity,
-moved slightly: setup at SS in the flow's own extraction went from +15.7 to
-+33.4 ps and hold at FF from +8.2 to +7.9 ps.
+The extra pairs take 1.2 um of M7 in the west corner column and 2.4 um in
+the east one. Global routing left 6 gcells one track over (7 before), and
+detailed routing ended with 0 violations. The placement reads the router's
+capacity, so it moved, and the clock tree builder followed it with a larger
+tree (2,919 cells against 1,757, about 60 ps more latency at SS). Setup at
+SS in the flow's own extraction went from +15.7 to +33.4 ps and hold at FF
+from +8.2 to +7.9 ps.
 
 Result
 ------

@@ -335,8 +335,9 @@ the 35% cap, is a reserve that this build leaves unused.
 
 The five worst hold ends are the same in both modes: scan stitches from one
 flop's output to the next flop's scan input, with no cell between, in the
-modifier's window, the ingress and the crossbar. Hold is repaired to a
-10 ps margin over the 5 ps uncertainty in the flow, and these ends keep 9 ps.
+modifier, the ingress, the crossbar and a core's register file. Hold is
+repaired to a 10 ps margin over the 5 ps uncertainty in the flow, and these
+ends keep 9.0 to 9.5 ps.
 
 Against the previous record
 ---------------------------
