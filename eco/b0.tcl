@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The first revision's own extraction, whose hold and setup slack lie within
-# 1 ps and 3 ps of the sign-off extraction's
+# The first revision's own extraction. Its hold slack lies within about 1 ps
+# of the sign-off extraction's, and its setup slack up to 10 ps below it.
 read_spef $build/route/hpe.spef
 
 # MARGIN COUNTS

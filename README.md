@@ -88,8 +88,8 @@ Open:
 
 Release 1.0 is the design of commit fb428bc: the RTL frozen at 0492fa8,
 A0's layout flow with the memory grid of `runs/ir_drop.rst`, and B0's
-change order in `eco/`. Later commits add records and documents only, and
-rebuild the same databases. Its verdicts:
+change order in `eco/`. Later commits add records, documents and a
+comment in `eco/b0.tcl`, and rebuild the same databases. Its verdicts:
 
 | Configuration | Recorded run (`--record`) | Release run (`--release`) |
 |---|---|---|
