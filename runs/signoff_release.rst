@@ -382,9 +382,14 @@ Against the previous record
      - 87
      - 25 pins over 100 ps at SS before the change order, against 11
 
-Not run
--------
+Not run or not proved
+---------------------
 
 * A whole A0 run with ``--record`` on fb428bc: the records were renewed by
   the partial runs above, and the release run is A0's whole run.
 * Current density in the grid, which sign-off leaves to the project.
+* Sign-off's ``rtl`` check passes in the whole runs above, but notes that 20 of
+  its 82,890 compare points (``u_ingress.rec_len`` and 17 more) rest on
+  20,000 random cycles, not on a proof. The equivalence checker proves the
+  routed A0 netlist (CI) and the B0 netlist (``make equivalence-b0``) equal
+  to the RTL, with scan shift held off.
