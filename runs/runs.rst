@@ -214,3 +214,23 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 37,112
      - ``signoff_release.rst``, ``b0.rst``
+   * - Release run of A0 on a clean checkout: SIGNOFF PASS
+     - 3f4c6d4 (design of fb428bc)
+     - sign-off
+     - +43.7
+     - 0.0
+     - +9.0
+     - 
+     - 0
+     - 37,105
+     - ``signoff_release.rst``
+   * - Release run of B0 on the same checkout (hold against 10 ps): SIGNOFF PASS
+     - 3f4c6d4 (design of fb428bc)
+     - sign-off
+     - +43.7
+     - 0.0
+     - +4.0
+     - 
+     - 0
+     - 37,112
+     - ``signoff_release.rst``, ``b0.rst``

@@ -49,11 +49,14 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 5,219 s
      - SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - B0, whole run, ``--release``
-     - not finished
-     - not finished
+     - 4,624 s
+     - SIGNOFF PASS hpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    * - Own scripts of ``make signoff``
      - 
-     - not finished
+     - 10 of 10 pass
+   * - ``make signoff`` in all, both release runs and the own scripts
+     - 10,044 s
+     - exit 0; 19.1 GB in the largest process
 
 A0
 --
@@ -180,9 +183,34 @@ The frozen table against A0's routed DEF: 0 changes in each of
 
 The release run of ``signoff/hpe_b0.toml``::
 
-  not finished
+  SIGNOFF PASS hpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The run had not finished when this record was written.
+Passed: ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``frozen``, ``placement``, ``macros``, ``grid``, ``routing``, ``power``, ``ir``, ``drc``, ``lvs``, ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``record``.
+Open: none. Failed: none.
+Not applicable: ``antenna``, ``rebuilt``, ``levels``, ``faults``.
+
+Its comparison with the record::
+
+  listed: 0 figures are not in runs/signoff.csv (--record writes them)
+  measured: 0 recorded figures were not measured
+  bench_cycles: 73881, recorded as 73881 (within 1.48e+03)
+  bench_cycles_per_header: 32, recorded as 32 (within 0.64)
+  bench_workload_end_ns: 49868, recorded as 49868 (within 997)
+  bench_workload_start_ns: 44553, recorded as 44553 (within 891)
+  cell_area_um2: 20789, recorded as 20789 (within 416)
+  changed_cells: 87, recorded as 87 (within 1.74)
+  core_area_um2: 55808, recorded as 55808 (within 1.12e+03)
+  die_area_um2: 57885, recorded as 57885 (within 1.16e+03)
+  excepted_endpoints: 352, recorded as 352 (within 0.02)
+  exceptions: 14, recorded as 14 (within 0.02)
+  hold_slack_ns: 0.004011, recorded as 0.004011 (within 0.0167)
+  max_delays_ns: 0.833, recorded as 0.833 (within 0.0167)
+  period_ns: 0.833, recorded as 0.833 (within 0.0167)
+  power_mw: 110.26, recorded as 110.26 (within 2.21)
+  setup_slack_ns: 0.043727, recorded as 0.043727 (within 0.0167)
+  synth_cells: 91281, recorded as 91281 (within 1.83e+03)
+  timed_endpoints: 1.1695e+05, recorded as 1.1695e+05 (within 2.34e+03)
+  wire_length_um: 1.482e+06, recorded as 1.482e+06 (within 2.96e+04)
 
 ``runs/b0.rst`` has the before-and-after table.
 
