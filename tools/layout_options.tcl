@@ -3,4 +3,5 @@
 
 # CLOCK TREE
 # The tree builder spends skew on timing unless a bound is given.
-set clock_tree_options [list -max_skew $clock_max_skew]
+# Leaves aim at the slew given, which sets how many sinks each drives.
+set clock_tree_options [list -max_skew $clock_max_skew -max_slew $clock_leaf_slew]
