@@ -45,7 +45,7 @@ LAYOUT_COMMAND := $(shell printf '%s' '$(value layout)' | sha256sum | cut -c1-16
 
 FLOOR_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
-CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/cts.tcl
+CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/cts.tcl
 ROUTE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE
@@ -153,14 +153,16 @@ pictures: $(BUILD)/place/hpe.odb
 	  $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures.log 2>&1
 	for picture in floorplan place; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
 
-# The routed layout, its last global route's congestion, and the cells that
-# the second revision changed
+# The routed layout, its last global route's congestion, its clock tree, and
+# the cells that the second revision changed
 pictures-route: $(BUILD)/route/hpe.odb
 	PICTURE_KIND=route PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_STEM=$(abspath $(BUILD))/layout \
 	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/pictures_route.log 2>&1
 	PICTURE_KIND=congestion PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_MARKERS=$(abspath $(BUILD))/route/congestion.rpt \
 	  PICTURE_STEM=$(abspath $(BUILD))/congestion $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures_route.log 2>&1
-	for picture in layout congestion; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
+	PICTURE_KIND=clock PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_STEM=$(abspath $(BUILD))/clock_tree \
+	  $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures_route.log 2>&1
+	for picture in layout congestion clock_tree; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
 
 b0-picture: $(BUILD)/b0/hpe.odb
 	python3 scripts/changed_cells.py $(BUILD)/route/hpe.def $(BUILD)/b0/hpe.def $(BUILD)/b0/changed.rpt

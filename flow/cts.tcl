@@ -3,11 +3,17 @@ set build $::env(BUILD_DIR)
 
 read_db $build/place/hpe.odb
 source flow/kit.tcl
+source flow/scan.tcl
 set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# CLOCK GATES
+# The gates with a second clock input (ICG*DC) load the free-running tree
+# with 6.2 fF against 2.3 fF for the others, so repairs are kept from them.
+set_dont_use {ICG*DC_ASAP7*}
 
 # CLOCK WIRES
 # The platform prices clock wires at 51 ohm/um, while the trunks run on M5
@@ -39,7 +45,8 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREES
 source tools/layout_options.tcl
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 
 # CONSTRAINTS WITH THE TREE
 # Port delays now count from the mean arrival at the registers.
@@ -103,6 +110,34 @@ foreach memory $memories {
 }
 detailed_placement
 
+# SCAN ORDER
+estimate_parasitics -placement
+scan_order_by_leaf $scan_chains $scan_late_weight
+detailed_placement
+
+# HOLD ENDS BY KIND
+# Ends under the repair margin at FF, as scan inputs, other flop inputs,
+# memory inputs and the rest.
+proc hold_ends {stage} {
+  set ends [find_timing_paths -path_delay min -slack_max $::repair_hold_margin -scenes fast \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set kinds {scan 0 data 0 memory 0 other 0}
+  foreach path $ends {
+    set pin [get_property $path endpoint]
+    set name [get_property $pin lib_pin_name]
+    if {[string match fakeram* [get_property [get_cells -quiet -of_objects $pin] ref_name]]} {
+      dict incr kinds memory
+    } elseif {$name eq "SI"} {
+      dict incr kinds scan
+    } elseif {$name eq "D"} {
+      dict incr kinds data
+    } else {
+      dict incr kinds other
+    }
+  }
+  utl::report "cts: $stage: [llength $ends] hold ends under $::repair_hold_margin ps at FF ([join [lmap {kind count} $kinds { format "%s %d" $kind $count }] {, }])"
+}
+
 # REPAIR
 # Slew and hold are repaired past the limits of the constraints, to 100 ps
 # and to 10 ps of hold slack, so that the tighter revision needs few changes.
@@ -110,7 +145,11 @@ estimate_parasitics -placement
 repair_clock_nets
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -skip_pin_swap -max_passes 10
+estimate_parasitics -placement
+hold_ends "before hold repair"
 repair_timing -hold -hold_margin $repair_hold_margin
+estimate_parasitics -placement
+hold_ends "after hold repair"
 
 # DETAILED PLACEMENT
 detailed_placement

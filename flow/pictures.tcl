@@ -26,6 +26,32 @@ if {$::env(PICTURE_KIND) in {congestion changes}} {
   gui::set_display_controls "Nets/*" visible false
 }
 
+# CLOCK TREE
+# Tree cells and clock wires alone over the macros: the free-running part in
+# one colour, the gated part and the clock gates in others.
+if {$::env(PICTURE_KIND) eq "clock"} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Layers/*" visible true
+  set tree {}
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+    } elseif {[regexp {^(clkbuf|memory_clock)} [$inst getName]]} {
+      lappend tree $inst
+    }
+  }
+  foreach inst $tree {
+    gui::highlight_inst [$inst getName] 0
+  }
+  foreach inst $gates {
+    gui::highlight_inst [$inst getName] 2
+  }
+}
+
 # VIEW
 # The supply grid is left out, so that macros, pins, keep-outs and cells stay
 # readable. An image needs an area when the view has no window, and the pin

@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/cts/hpe.odb
 source flow/kit.tcl
+set_dont_use {ICG*DC_ASAP7*}
 set clock_tree_built 1
 set scan_en_free 1
 read_sdc constraints/hpe_func.sdc

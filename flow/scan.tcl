@@ -175,3 +175,161 @@ proc scan_stitch {chains ring_chain} {
     utl::report "scan: chain $chain has [llength $flops] flops"
   }
 }
+
+# ORDER BY LEAF NET
+# Loads of a scan net, behind any buffers and inverters that repair put there:
+# SI pins and the scan_out port.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set found [concat $found [scan_loads [[$inst findITerm Y] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc scan_trace {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] == 0} {
+      return $flops
+    }
+    if {[llength $loads] != 1} {
+      error "scan: chain $chain forks after [llength $flops] flops"
+    }
+    set flop [[lindex $loads 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+}
+
+# Buffers and inverters that drove scan inputs alone are left without loads.
+proc scan_drop_idle {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# After the tree is built, the flops of each chain are put in order of their
+# leaf nets: the flops of one leaf net follow each other, nearest first, and
+# each next leaf net is the nearest one whose clock does not come much later.
+# A stitch between flops on one leaf net has no skew and needs no hold
+# buffer. The first and the last flop of a chain keep their places, so its
+# ports and its end stay as they are. late_weight is in um per ps of later
+# clock at the next leaf net.
+proc scan_order_by_leaf {chains late_weight} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set restitched 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [scan_trace $chain]
+    if {[llength $flops] < 3} {
+      continue
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+
+    # Leaf nets of the middle flops, with their places and clock arrivals.
+    set leaves {}
+    foreach flop [lrange $flops 1 end-1] {
+      set leaf [[[$flop findITerm CLK] getNet] getName]
+      lassign [$flop getLocation] x y
+      dict lappend leaves $leaf [list $flop [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+    set arrival {}
+    set centre {}
+    dict for {leaf members} $leaves {
+      set flop [lindex $members 0 0]
+      dict set arrival $leaf [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+      set sx 0
+      set sy 0
+      foreach member $members {
+        set sx [expr {$sx + [lindex $member 1]}]
+        set sy [expr {$sy + [lindex $member 2]}]
+      }
+      dict set centre $leaf [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]
+    }
+
+    lassign [$first getLocation] x y
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set now [get_property [get_pins [$first getName]/CLK] arrival_max_rise]
+    set order [list $first]
+    while {[dict size $leaves] > 0} {
+      set best ""
+      set best_cost 1e30
+      dict for {leaf point} $centre {
+        lassign $point cx cy
+        set later [expr {max(0.0, [dict get $arrival $leaf] - $now)}]
+        set cost [expr {abs($cx - $x) + abs($cy - $y) + $late_weight * $later}]
+        if {$cost < $best_cost} {
+          set best $leaf
+          set best_cost $cost
+        }
+      }
+      set members [dict get $leaves $best]
+      while {[llength $members] > 0} {
+        set nearest 0
+        set nearest_distance 1e30
+        set index 0
+        foreach member $members {
+          set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
+          if {$distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $members $nearest] flop x y
+        lappend order $flop
+        set members [lreplace $members $nearest $nearest]
+      }
+      set now [dict get $arrival $best]
+      dict unset leaves $best
+      dict unset centre $best
+    }
+    lappend order $last
+
+    # Stitch anew from the second flop on.
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      set pin [[lindex $order $i] findITerm SI]
+      set from [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]
+      if {[$pin getNet] ne $from} {
+        $pin disconnect
+        $pin connect $from
+        incr restitched
+      }
+    }
+  }
+  set removed [scan_drop_idle]
+  utl::report "scan: $restitched scan inputs stitched anew by leaf net, $removed idle buffers removed"
+}

@@ -22,6 +22,7 @@ set clock_layers M4-M7
 # SCAN
 set scan_chains 8
 set ring_chain 7
+set scan_late_weight 1.0 ;# um per ps, see scan_order_by_leaf
 
 # PLACEMENT
 set place_density 0.60
@@ -31,6 +32,8 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30 ;# ps, the window that sign-off gives registers on port paths
+set clock_leaf_slew 70 ;# ps at the registers and clock gates
+set clock_cluster_size 64
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_lead 120 ;# ps at SS from the tap to the earliest input flop
 set memory_clock_reach 50 ;# um from the memory's clock pin to the tap's driver
