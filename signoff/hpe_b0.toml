@@ -82,6 +82,17 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow"
 figure = "ir_drop_pct"
 max = 1.0
 
+# POWER AT THE WORKLOAD
+# Release 1.1 bounds the clock network (tree cells and clock gates) and the
+# whole block, at TT with the bench's activity.
+[[goal]]
+figure = "clock_power_mw"
+max = 8.0
+
+[[goal]]
+figure = "power_mw"
+max = 107.5
+
 # ECO
 # The second revision starts from the first one's routed layout. New and
 # resized cells are placed by legalization with every other cell locked.
