@@ -46,7 +46,7 @@ LAYOUT_COMMAND := $(shell printf '%s' '$(value layout)' | sha256sum | cut -c1-16
 FLOOR_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
 CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/cts.tcl
-ROUTE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/route.tcl
+ROUTE_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl,NUM_CORES=$(NUM_CORES) $(SYNTH_COMMAND))

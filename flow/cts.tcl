@@ -147,7 +147,7 @@ repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -skip_pin_swap -max_passes 10
 estimate_parasitics -placement
 hold_ends "before hold repair"
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin {*}$hold_repair_options
 estimate_parasitics -placement
 hold_ends "after hold repair"
 

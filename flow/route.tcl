@@ -3,6 +3,7 @@ set build $::env(BUILD_DIR)
 
 read_db $build/cts/hpe.odb
 source flow/kit.tcl
+source tools/layout_options.tcl
 set_dont_use {ICG*DC_ASAP7*}
 set clock_tree_built 1
 set scan_en_free 1
@@ -25,7 +26,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -skip_pin_swap -max_passes 10
-repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/route/congestion.rpt
 write_guides $build/route/hpe.guide

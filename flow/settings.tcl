@@ -41,6 +41,7 @@ set memory_clock_reach 50 ;# um from the memory's clock pin to the tap's driver
 # REPAIR AFTER THE TREE
 set repair_slew_margin 34 ;# percent of 150 ps, to 99 ps
 set repair_hold_margin 10
+set route_hold_margin 15 ;# ps on global routes, for what detailed routing takes
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
