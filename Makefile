@@ -310,9 +310,11 @@ clock-report: $(BUILD)/route/hpe.odb
 	mkdir -p $(BUILD)/clock_report
 	CLOCK_CORNER=slow $(ROUTED_CLOCKS) $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report/slow.log) \
 	  || { grep "^FAIL" $(BUILD)/clock_report/slow.log; false; }
+	CLOCK_CORNER=typical $(ROUTED_CLOCKS) $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report/typical.log) \
+	  || { grep "^FAIL" $(BUILD)/clock_report/typical.log; false; }
 	CLOCK_CORNER=fast $(ROUTED_CLOCKS) $(call layout_script,scripts/clock_report.tcl,$(BUILD)/clock_report/fast.log) \
 	  || { grep "^FAIL" $(BUILD)/clock_report/fast.log; false; }
-	grep -h "^PASS" $(BUILD)/clock_report/slow.log $(BUILD)/clock_report/fast.log
+	grep -h "^PASS" $(BUILD)/clock_report/slow.log $(BUILD)/clock_report/typical.log $(BUILD)/clock_report/fast.log
 
 # A skew bound of 1 ps on the placed tree and a missing SPEF must each fail.
 clock-report-bad: $(BUILD)/cts/hpe.odb

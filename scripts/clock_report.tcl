@@ -15,8 +15,8 @@ set db [setting CLOCK_DB]
 set def [setting CLOCK_DEF]
 set spef [setting CLOCK_SPEF]
 set max_skew [setting CLOCK_MAX_SKEW $clock_max_skew]
-if {$corner ni {slow fast}} {
-  stop "inputs: CLOCK_CORNER is '$corner', not slow or fast"
+if {$corner ni {slow typical fast}} {
+  stop "inputs: CLOCK_CORNER is '$corner', not slow, typical or fast"
 }
 if {$out eq ""} {
   stop "inputs: CLOCK_OUT not set"
@@ -250,7 +250,7 @@ if {$skew > $max_skew} {
 # REPORT
 file mkdir $out
 set channel [open $out/clock_$corner.txt w]
-puts $channel "Clock insertion delay at the $corner corner ([dict get {slow SS fast FF} $corner]), with $parasitics"
+puts $channel "Clock insertion delay at the $corner corner ([dict get {slow SS typical TT fast FF} $corner]), with $parasitics"
 puts $channel "Layout: $layout"
 puts $channel "Rising edge at the clock pins in ps, midway between early and late arrival.\n"
 puts $channel [format "%-9s %-15s %6s %8s %8s %8s  %s" Clock Group Count Min Max Skew "Earliest / latest"]
