@@ -118,7 +118,7 @@ $(BUILD)/views/hpe.spef: $(BUILD)/views/inputs.sha
 # SECOND REVISION
 # The hold and slew change order on the first revision's routed database
 # (eco/b0.tcl), with its own GDS, views and netlist under $(BUILD)/b0.
-B0_SCRIPTS = flow/settings.tcl flow/kit.tcl eco/settings.tcl eco/b0.tcl eco/hpe_b0.sdc
+B0_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl eco/settings.tcl eco/b0.tcl eco/hpe_b0.sdc
 
 b0: $(BUILD)/b0/hpe.odb
 b0-gds: $(BUILD)/b0/hpe.gds

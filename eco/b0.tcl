@@ -6,6 +6,7 @@ file mkdir $out
 
 read_db $build/route/hpe.odb
 source flow/kit.tcl
+source tools/layout_options.tcl
 set clock_tree_built 1
 set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
@@ -70,7 +71,7 @@ utl::report "b0: [llength $locked] cells locked, [llength $clock_cells] clock-tr
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap {*}$hold_repair_options
 repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -max_passes 10
 detailed_placement
 foreach name $locked {
