@@ -197,6 +197,20 @@ Clocks, resets and modes
 * Clock gates: ``hpe_clock_gate`` instances on the extractor and modifier
   windows and on each idle core's pipeline, plus gates inferred by synthesis
   on register enables. Their test enable is ``scan_en``.
+* Clock tree: ``clk`` enters at the south centre, and one tree from the
+  port reaches 2,469 clock gates and 3,853 registers that no gate drives,
+  balanced against the trees below the large gates (the windows and the
+  cores' pipelines, 256 to 523 registers each). Its leaves aim at a 70 ps
+  slew and drive up to 64 sinks, so the free-running part has about 530
+  buffers. The gates' own clock pins and the ungated registers load that
+  part with 7.5 pF, which sets most of the clock power. Gates with a second
+  clock pin (ICG*DC, 6.2 fF) are not used after the tree. Each memory hangs
+  on its own buffer from the tree net within 50 um whose arrival is nearest
+  120 ps ahead of its first input flop.
+* Scan order: the chains are stitched by place after the first placement,
+  then each chain is ordered again by leaf net once the tree exists, so
+  that consecutive flops mostly share a leaf net and their stitch needs no
+  hold buffer. The first and last flop of each chain keep their places.
 
 Floorplan
 ---------
@@ -258,64 +272,76 @@ Size
 
 The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
 4. The frozen RTL synthesizes to 91,281 cells (14,982 um2), and the routed
-first revision holds 134,078 (20,782 um2), taps and fill apart. The table
-is ``make cell-classes`` on the build of commit fb428bc.
+first revision of release 1.1 holds 126,570 (20,072 um2), taps and fill
+apart. The table is ``make cell-classes`` on the build of commit 08c1793;
+release 1.0 (fb428bc) is given beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Synthesis
-     - Layout
-     - Layout (um2)
+     - Layout, 1.1
+     - Layout, 1.1 (um2)
+     - Layout, 1.0
    * - Flops (scan flops in layout)
      - 26,867
      - 26,867
-     - 9,823
+     - 9,826
+     - 26,867
    * - Clock gates
      - 2,469
      - 2,469
-     - 727
+     - 675
+     - 2,469
    * - Other synthesized logic
      - 61,936
+     - 59,700
+     - 6,413
      - 59,851
-     - 6,436
    * - Buffers of timing-driven placement
      -
+     - 26,038
+     - 2,021
      - 26,816
-     - 2,110
    * - Hold buffers
      -
+     - 6,993
+     - 563
      - 13,010
-     - 1,029
    * - Clock tree
      -
+     - 2,158
+     - 332
      - 2,919
-     - 429
    * - Slew, capacitance and fanout repair after placement
      -
+     - 1,479
+     - 155
      - 1,279
-     - 140
    * - Port buffers
      -
-     - 863
+     - 862
      - 88
+     - 863
    * - Tie cells
      - 9
      - 4
      - 0.2
+     - 4
 
 The scan swap adds 1,979 um2 to the same flops (SDFHx1 against DFFHQNx1).
-The largest added class is the 26,816 buffers that global placement inserts
-in its timing-driven mode, where it repairs slew, load capacitance and
-fanout on its estimated wires and keeps the buffers (the placement log gives
-11.4% of area in its first pass). They serve the transition limit and the
-review's 100 ps repair target (DR-09), and later steps then add only 1,279
-more for the same limits. We have not placed the netlist without the
-timing-driven mode, so how many of them the limits alone need is not
-measured. Hold buffers are the second class: 13,010, or 5.0% of cell area, since the
-flow repairs hold to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's figure of about 80,000 cells is replaced by
-about 91,000 synthesized and 135,000 placed cells at ``NUM_CORES`` = 4.
+The largest added class is the buffers that global placement inserts in its
+timing-driven mode, where it repairs slew, load capacitance and fanout on
+its estimated wires and keeps the buffers (11.4% of area in its first
+pass). They serve the transition limit and the review's 100 ps repair
+target (DR-09). A placement without those repairs and one repair after it
+needed about 10,000 fewer buffers, but routed with 27 gcells over capacity
+and a later clock, so it was not taken (``runs/clock_tree.rst``). Hold
+buffers are the second class: 6,993, or 2.8% of cell area, with hold
+repaired to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's
+figure of about 80,000 cells is replaced by about 91,000 synthesized and
+127,000 placed cells at ``NUM_CORES`` = 4.
 
 Timing budget
 -------------

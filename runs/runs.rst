@@ -234,3 +234,53 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 37,112
      - ``signoff_release.rst``, ``b0.rst``
+   * - Release 1.1, tree: leaves at 70 ps and up to 64 sinks, scan stitched by leaf net, hold repair with padding
+     - 9ed56bb
+     - detailed route
+     - +22.6
+     - 0.0
+     - +6.6
+     - 3 gcells, 1 track
+     - 0
+     - 36,714
+     - ``clock_tree.rst``
+   * - Release 1.1, tree: the same with a BUFx24 root and BUFx16f (rejected)
+     - scratch settings on 9ed56bb
+     - detailed route
+     - -3.3
+     - 
+     - +1.4
+     - 4 gcells, 1 track
+     - 0
+     - 36,662
+     - ``clock_tree.rst``
+   * - Release 1.1, placement without the placer's repairs (rejected)
+     - scratch settings on 9ed56bb
+     - detailed route
+     - +3.9
+     - 0.0
+     - +8.4
+     - 27 gcells, 2 tracks
+     - 0
+     - 36,466
+     - ``clock_tree.rst``
+   * - Release 1.1, memories within 80 um of their tap (rejected)
+     - scratch settings on 08c1793
+     - global route
+     - +13.9
+     - 
+     - 
+     - 14 gcells, 1 track
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - Release 1.1: hold repair without padding, 15 ps on global routes
+     - 08c1793
+     - detailed route
+     - +26.2
+     - 0.0
+     - +7.5
+     - 2 gcells, 1 track
+     - 0
+     - 36,565
+     - ``clock_tree.rst``

@@ -1,0 +1,314 @@
+Clock tree, hold and buffer recovery (release 1.1)
+==================================================
+
+Release 1.0 met timing, but its clock network and repair buffers were far
+larger than a block placed 32 times on the chip should carry. Release 1.1
+keeps the RTL (0492fa8), the outline, the pins, the floorplan, the power
+grid and the placement of 1.0, and changes only the clock tree stage, the
+scan order and hold repair. Its targets, on the routed A0:
+
+- latest ``clk`` arrival at a register at SS at most 330 ps (project's clock
+  report), port registers within their 30 ps window
+- clock network at most 8.0 mW, block at most 107.5 mW at the workload
+  (sign-off's ``clock_power_mw`` and ``power_mw``)
+- at most 7,000 hold buffers in A0, with the 10 ps repair margin
+- at most 120,000 placed standard cells, taps and fill apart
+
+Release 1.0 as built
+--------------------
+
+The tree of 1.0 had nine or ten levels. The builder placed its upper levels
+as an H-tree from the die centre, so a path to a register near the south
+clock pin went north to the centre and came back, and every branch was
+padded with delay buffers up to the deepest gated branch (the modifier's
+and extractor's window gates and the cores' pipeline gates, 256 to 523
+registers each). Its leaves aimed at a 37.5 ps slew, so most drove four to
+seven sinks. Sign-off's power table of the 1.0 release run, split by the
+activity at each buffer's input, shows where the clock power goes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (release 1.0, TT, workload)
+     - Cells
+     - Power
+   * - Tree buffers on the free-running clock
+     - 978 (125 BUFx12, 489 BUFx8, 364 BUFx4)
+     - 9.97 mW
+   * - Tree buffers behind clock gates
+     - 1,941
+     - 0.11 mW
+   * - Clock gates
+     - 2,469
+     - 0.98 mW
+   * - Registers behind no gate
+     - 3,853
+     - 5.84 mW
+   * - Other registers
+     - 23,014
+     - 0.40 mW
+
+Gated branches cost almost nothing, because the gates are mostly shut.
+The free-running tree drives 2,469 gate clock pins of 2.27 fF and 3,853
+register clock pins of 0.49 fF, 7.5 pF in all, which is 4.4 mW at TT
+before any wire or buffer. 3,704 of the registers behind no gate are plain
+pipeline registers without an enable (1,784 in the bank nodes, 560 in the
+crossbar), which the RTL gives no gate.
+
+Hold: the tree stage found 7,458 ends under the 10 ps margin at FF, 6,179
+of them scan inputs, and added 9,499 buffers. The chains had been stitched
+by place before the tree existed, so neighbours in a chain often hung on
+different leaf nets 28 to 42 ps apart. The route stage's repair then added
+more, and also padded ends that already met the margin.
+
+Attempts
+--------
+
+Each idea was judged at the tree stage (placement parasitics, latency as
+the builder's own CTS-0901 line and as the midpoint of early and late
+arrival at the registers, clock power from the workload's activity on the
+placement parasitics) and the adopted ones at global and detailed route.
+Attempts A, B and the settings study of C were run with scratch scripts on
+the placed database of release 1.0, which are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Latency at the tree (CTS-0901)
+     - Tree cells
+     - Clock network (est.)
+     - Result
+   * - 1.0 settings, for reference
+     - 401 to 424 ps
+     - 2,900
+     - 11.0 mW
+     - as released
+   * - A: own trunk (root at the pin, a centre buffer, 16 taps at the
+       centres of sink groups of equal count), the builder below each tap
+       and each gate
+     - registers 233 to 468 ps
+     - 4,531
+     - not run
+     - rejected: the builder makes each listed net a tree of its own (1,001
+       trees), so gated branches are not balanced against the rest
+   * - B: trees below the gates first, then the tree from the port over them
+     - 385 to 449 ps, skew 64 ps
+     - 4,855
+     - not run
+     - rejected: 3,600 large buffers below the gates, and no earlier clock
+   * - C: the builder from the port, with leaves planned at 70 ps and up to
+       64 sinks, a 30 ps skew bound, double-clock gates barred
+     - 330 to 357 ps
+     - 2,158
+     - 9.7 mW
+     - adopted
+   * - C with 48 sinks and a 45 ps skew bound
+     - 341 to 384 ps in the flow, 307 to 349 ps in the scratch run
+     - 1,370 (scratch run)
+     - 9.0 mW (scratch run)
+     - not taken: later in the flow, and the port registers need the
+       30 ps window
+   * - C at 48 sinks and 45 ps, with clock gates copied by the builder
+     - 346 to 380 ps
+     - 765
+     - 12.1 mW
+     - rejected: every copy adds a gate clock pin to the free-running tree
+   * - C at 48 sinks and 45 ps, with clock gates moved to the centre of
+       their registers
+     - 312 to 349 ps
+     - 1,384
+     - 8.3 mW
+     - not taken: the same move at 64 sinks and 30 ps gave 395 to 426 ps,
+       and twice the data hold ends under the margin
+   * - D: C with a BUFx24 root and BUFx16f allowed in the tree
+     - 310 to 345 ps
+     - not counted
+     - not run
+     - rejected: after routing, setup -3.3 ps at SS and hold +1.4 ps at FF
+
+Leaves at 70 ps drive up to 64 sinks, which roughly halves the free-running
+tree (532 cells against 978) and removes a level. A slower slew at the
+registers costs little: register power rose from 6.24 to 6.31 mW. The
+double-clock gates (ICG*DC) that repair used to pick have 6.2 fF of clock
+pin against 2.3 fF, so they are barred after the tree.
+
+The builder's result moves by tens of picoseconds with small changes of its
+inputs (the same settings gave 325 to 359 ps on one run and 395 to 426 ps
+after the gates were moved), so we took no setting on a single run's gain
+unless it also had a reason that holds in general.
+
+Scan order and hold
+-------------------
+
+After the tree is built and the memories hang on it, ``scan_order_by_leaf``
+in ``flow/scan.tcl`` puts each chain's flops in order of their leaf nets:
+the flops of one leaf net follow each other, nearest first, and the next
+leaf net is the nearest one whose clock comes no later than the last, at a
+cost of 1 um per ps of later clock. The first and last flop of each chain
+keep their places, so the ports and the chain ends stay. After the tree
+stage 21,431 stitches join two flops of one leaf net directly, each with
+at least 10 ps of hold slack at FF.
+
+Hold repair in both stages now keeps nothing in hand at ends that already
+meet the margin. Without the padding the route stage added 251 buffers
+instead of 2,646, but detailed routing then took up to 9 ps from ends that
+met 10 ps on global routes (hold +1.0 ps at FF after routing). The route
+stage therefore aims at 15 ps on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold ends under 10 ps at FF before repair, tree stage
+     - Scan inputs
+     - Data inputs
+     - Memory inputs
+     - All
+   * - Release 1.0
+     - 6,179
+     - 1,279 (data and memory)
+     -
+     - 7,458
+   * - Release 1.1
+     - 1,886
+     - 1,280
+     - 617
+     - 3,783
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers
+     - Added at placement
+     - Added in the tree stage
+     - Added in the route stage
+     - In the routed build
+   * - Release 1.0
+     - 146
+     - 9,575
+     - 3,291
+     - 13,010
+   * - 1.1 with padding (commit 9ed56bb)
+     - 146
+     - 5,850
+     - 2,671
+     - 8,665
+   * - Release 1.1
+     - 146
+     - 5,147
+     - 1,702
+     - 6,993
+
+A few buffers of each build are taken out again by later repairs, and in
+1.1 those that fed scan inputs alone go with the new stitches.
+
+The memories hang on the tree net whose arrival is nearest 120 ps ahead of
+their first input flop, within 50 um. With the larger leaf nets fewer nets
+lie that near, and two banks end after their first input flop (bank 4 by
+30 ps, bank 0 by 14 ps), so their inputs take more hold buffers. A reach of
+80 um gave every memory a lead of 85 to 135 ps at the tree and 6,418 hold
+buffers added in the tree and route stages, but 14 congested gcells at
+global route, so it was not taken.
+
+Placed cells
+------------
+
+Of the 134,078 cells of release 1.0, 26,816 were buffers that the placer's
+own repairs made while cells still spread. Two placements tried to cut them
+(both rejected):
+
+- The placer without its repairs, with one repair after placement: 109,180
+  placed standard cells (was 119,518) and setup +27.6 ps at placement; with
+  the tree and hold repair of 1.1, 121,046 cells routed, but the latest
+  register clock at 393 ps, and 27 to 32 gcells up to two tracks over at
+  global route.
+- The placer's late repair pass alone: 118,169 placed standard cells, 1,349
+  fewer than 1.0, not worth a new placement.
+
+Release 1.1 as built
+--------------------
+
+Commit 08c1793, ``make route`` and the project's clock report on the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (fb428bc)
+     - Release 1.1 (08c1793)
+     - Target
+   * - Latest ``clk`` arrival at a register, SS
+     - 428 ps
+     - 352 ps
+     - 330 ps
+   * - ``clk`` at registers, SS
+     - 370 to 428 ps
+     - 315 to 352 ps
+     -
+   * - ``clk`` at port registers, SS (window)
+     - 377 to 400 ps (23.0 ps)
+     - 321 to 337 ps (16.2 ps)
+     - 30 ps
+   * - ``clk`` at registers, FF
+     - 220 to 252 ps
+     - 188 to 216 ps
+     -
+   * - ``clk`` at port registers, FF (window)
+     - 221 to 240 ps (18.5 ps)
+     - 193 to 203 ps (10.0 ps)
+     - 30 ps
+   * - ``clk`` at memories, SS
+     - 307 to 372 ps
+     - 240 to 351 ps
+     -
+   * - Tree cells
+     - 2,919 (478 BUFx12, 936 BUFx8, 1,505 BUFx4)
+     - 2,158 (432 BUFx12, 750 BUFx8, 976 BUFx4)
+     -
+   * - Tree cells on the free-running clock
+     - 978
+     - 532 (102 BUFx12, 363 BUFx8, 67 BUFx4)
+     -
+   * - Hold buffers
+     - 13,010
+     - 6,993
+     - 7,000
+   * - Placed standard cells (taps and fill apart)
+     - 134,078
+     - 126,570
+     - 120,000
+   * - Setup WNS at SS, flow extraction
+     - +33.4 ps
+     - +26.2 ps
+     -
+   * - Hold WNS at FF, flow extraction
+     - +7.9 ps
+     - +7.5 ps
+     -
+
+Placed cells by class (``make cell-classes``): 26,867 scan flops, 2,469
+clock gates, 59,700 other logic cells, 2,158 tree cells, 6,993 hold buffers,
+1,479 slew and load repair buffers, 26,038 buffers of the placer's repairs
+and 862 port buffers.
+
+Power by class at the workload comes from sign-off's power table; see the
+run record ``runs/signoff_1_1.rst``.
+
+The picture shows the clock nets over the floorplan (``make
+pictures-route``).
+
+.. image:: clock_tree.png
+
+Open
+----
+
+- The latest register clock is 352 ps against 330. The builder balances
+  every branch against its deepest gated one, and our own trunk could not
+  make it balance the gated branches below it.
+- The clock network stays over 8.0 mW. The pins alone that the free-running
+  tree must drive cost 4.4 mW and the clock gates' own power about 1.0 mW,
+  which leaves 2.6 mW for the tree's buffers and wires; ours take about
+  4.3 mW.
+- 126,570 placed cells against 120,000. The placer's repairs keep about
+  26,000 buffers, and the placement without them did not route as well.
