@@ -151,3 +151,24 @@ Not checked
   padding them; a margin of 2 ps would have cost about 3,000 buffers.
 * Current density and the drop of the 87 buffers were not looked at apart;
   B0's drop comes from its own whole run.
+
+Release 1.1
+-----------
+
+Release 1.1 rebuilt A0's clock tree and hold repair (``clock_tree.rst``),
+so the change order ran again on the new A0. On the order's own extraction
+A0 had 8 nets over 100 ps at SS and no hold end under the 10 ps uncertainty
+(worst +2.5 ps at FF). With hold repaired to 2 ps past the uncertainty the
+order added 79 buffers and left +2.5 ps, but sign-off's ``slack`` check on
+that B0 (clean checkout of f0653fb) read -0.4 ps at FF from the ingress
+input ``in_tdata[194]`` into ``u_ingress.beat_data[194]``, 2.9 ps below the
+order's figure for the same end. A0's whole run on that checkout had shown
+the same gap on that end (+5.1 ps in sign-off against +7.5 ps in the flow).
+The order now repairs hold to 5 ps past the uncertainty (b6a0639): 94
+buffers added, 0 resized, moved or removed, no pin over 100 ps, hold
++5.2 ps at FF on its own extraction, 7,009 hold buffers (2.8% of cell
+area) and 8,476 SLVT cells (6.7%). Sign-off's ``slack``, ``electrical`` and ``frozen`` checks on this B0 give
+hold +2.9 ps at FF and setup +34.4 ps at SS, and one pin over 100 ps: the
+input of the clock-tree leaf buffer ``clkbuf_leaf_55_clk`` at 101.1 ps at
+SS. The tree is A0's and frozen in B0, so that pin is open
+(``signoff_1_1.rst``).

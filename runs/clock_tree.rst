@@ -292,8 +292,75 @@ clock gates, 59,700 other logic cells, 2,158 tree cells, 6,993 hold buffers,
 1,479 slew and load repair buffers, 26,038 buffers of the placer's repairs
 and 862 port buffers.
 
-Power by class at the workload comes from sign-off's power table; see the
-run record ``runs/signoff_1_1.rst``.
+Power by class at the workload, TT, from sign-off's power table of the
+whole A0 runs (``scripts/power_classes.py``; 1.0 from the release run of
+3f4c6d4, 1.1 from the run of f0653fb). The memories' rows hold their
+Liberty power only; sign-off's ``power_mw`` adds the specification's
+1.5 mW for each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 cells
+     - 1.0 power
+     - 1.1 cells
+     - 1.1 power
+   * - Tree, free-running, BUFx12
+     - 125
+     - 2.211 mW
+     - 102
+     - 2.047 mW
+   * - Tree, free-running, BUFx8
+     - 489
+     - 5.584 mW
+     - 363
+     - 5.522 mW
+   * - Tree, free-running, BUFx4
+     - 364
+     - 2.177 mW
+     - 67
+     - 0.711 mW
+   * - Tree, behind clock gates
+     - 1,941
+     - 0.114 mW
+     - 1,626
+     - 0.110 mW
+   * - Clock gates
+     - 2,469
+     - 0.979 mW
+     - 2,469
+     - 1.012 mW
+   * - Clock network (``clock_power_mw``)
+     -
+     - 11.07 mW
+     -
+     - 9.40 mW
+   * - Flops
+     - 26,867
+     - 6.244 mW
+     - 26,867
+     - 6.301 mW
+   * - Hold buffers
+     - 13,010
+     - 0.022 mW
+     - 6,993
+     - 0.013 mW
+   * - Other cells
+     - 88,813
+     - 0.596 mW
+     - 88,083
+     - 0.567 mW
+   * - Memories (Liberty)
+     - 19
+     - 63.832 mW
+     - 19
+     - 63.832 mW
+
+The free-running BUFx8 leaves carry most of the tree's power: each drives
+up to 64 clock-gate and register pins at a 70 ps slew, and their own
+internal power grows with that load. The clock network fell by 1.67 mW,
+against the 3.07 mW that the goal asks.
 
 The picture shows the clock nets over the floorplan (``make
 pictures-route``).
@@ -306,9 +373,9 @@ Open
 - The latest register clock is 352 ps against 330. The builder balances
   every branch against its deepest gated one, and our own trunk could not
   make it balance the gated branches below it.
-- The clock network stays over 8.0 mW. The pins alone that the free-running
-  tree must drive cost 4.4 mW and the clock gates' own power about 1.0 mW,
-  which leaves 2.6 mW for the tree's buffers and wires; ours take about
-  4.3 mW.
+- The clock network is 9.40 mW against 8.0. The pins alone that the
+  free-running tree must drive cost 4.4 mW and the clock gates' own power
+  1.0 mW, which leaves 2.6 mW for the tree's buffers and wires; ours take
+  about 4.0 mW.
 - 126,570 placed cells against 120,000. The placer's repairs keep about
   26,000 buffers, and the placement without them did not route as well.

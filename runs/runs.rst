@@ -284,3 +284,33 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,565
      - ``clock_tree.rst``
+   * - Whole sign-off run of A0 with ``--record`` on a clean checkout: SIGNOFF OPEN, power goals of 1.1 open
+     - f0653fb (design of 025d326)
+     - sign-off
+     - +34.4
+     - 0.0
+     - +5.1
+     - 
+     - 0
+     - 36,565
+     - ``signoff_1_1.rst``, ``clock_tree.rst``
+   * - B0 of f0653fb, hold repaired to 2 ps past its uncertainty: sign-off's ``slack`` reads -0.4 ps at FF (whole run stopped)
+     - f0653fb (design of 025d326)
+     - sign-off
+     - 
+     - 
+     - -0.4
+     - 
+     - 0
+     - 
+     - ``signoff_1_1.rst``
+   * - B0, hold repaired to 5 ps past its uncertainty: sign-off's ``slack``, ``electrical`` and ``frozen`` with ``--record``: hold met, one clock-tree pin at 101.1 ps against 100 ps
+     - b6a0639
+     - sign-off
+     - +34.4
+     - 0.0
+     - +2.9
+     - 
+     - 0
+     - 36,572
+     - ``signoff_1_1.rst``, ``b0.rst``

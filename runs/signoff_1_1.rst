@@ -1,0 +1,185 @@
+Sign-off of release 1.1
+=======================
+
+Release 1.1 is the design of commit 025d326: the RTL frozen at 0492fa8, the
+floorplan, power grid and placement of release 1.0, and the clock tree,
+scan order and hold repair of ``clock_tree.rst``. B0's change order repairs
+hold to 2 ps past its 10 ps uncertainty.
+
+The figures come from one ``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=14`` on a fresh clone of commit f0653fb (025d326 with the
+first records), with its build linked to a folder of its own. The build
+(synthesis to both revisions' GDS and views) took 14 minutes, and each
+configuration then had one whole run with ``--record``, one after the
+other. A0's run wrote its figures to ``runs/signoff.csv``. No run with
+``--release`` was made: release 1.1 has open goals, and the release bars
+allow none.
+
+Figures that rest on the memories' abstract models are estimates: timing
+through memory pins (one typical view with a 10% derate), SRAM power and
+the drop.
+
+A0
+--
+
+::
+
+  SIGNOFF OPEN hpe (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record (5549 s)
+
+Passed: ``lock``, ``design``, ``size``, ``structure``, ``placement``,
+``grid``, ``bench``, ``coverage``, ``crossings``, ``equiv``, ``lvs``,
+``macros``, ``gatesim``, ``electrical``, ``parasitics``, ``corners``,
+``slack``, ``mutants``, ``rtl``, ``power``, ``drc``, ``ir``, ``routing``,
+``exceptions``, ``constrained``, ``clocks``, ``sdc``. Open: ``goals``, on
+the two power goals of release 1.1 alone::
+
+  fail clock_power_mw: 9.4023 (at most 8)
+  fail power_mw: 108.62 (at most 107.5)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (A0)
+     - Release 1.0 (3f4c6d4)
+     - Release 1.1 (f0653fb)
+   * - Setup WNS, ``func``, SS / TT / FF
+     - +43.7 / +153.2 / +204.9 ps
+     - +34.4 / +162.7 / +216.0 ps
+   * - Hold WNS, ``func``, SS / TT / FF
+     - +21.4 / +14.3 / +9.0 ps
+     - +24.2 / +14.1 / +5.1 ps
+   * - Worst transition, SS / TT / FF
+     - 125.9 / 91.4 / 78.0 ps
+     - 132.8 / 91.8 / 84.2 ps
+   * - Placed cells, cell area
+     - 134,078, 20,782 um2
+     - 126,570, 20,072 um2
+   * - Clock network power (``clock_power_mw``)
+     - 11.07 mW
+     - 9.40 mW
+   * - Power at the workload (``power_mw``)
+     - 110.26 mW
+     - 108.62 mW
+   * - Drop, VDD / VSS
+     - 0.84% / 0.81%
+     - 0.84% / 0.81%
+   * - Router and deck violations
+     - 0 and 0
+     - 0 and 0
+
+The worst hold end at FF is the ingress input ``in_tdata[194]`` into
+``u_ingress.beat_data[194]`` (+5.1 ps); the flow's own extraction gave
++7.5 ps for the worst end, so sign-off read hold up to 2.4 ps lower on this
+build, where it read about 1 ps higher on release 1.0. Setup at SS is
+8 ps better in sign-off than in the flow (+34.4 against +26.2 ps).
+
+The ``rtl`` check again leaves 20 of its 82,890 compare points
+(``u_ingress.rec_len`` and 17 more) to 20,000 random cycles; the equivalence
+checker proves the netlist equal to the RTL.
+
+Port margins, from ``make worst-paths`` on A0's routed database with the
+parasitics of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS
+     - Hold at FF
+   * - Ingress inputs (375 ps)
+     - +50.0 ps
+     - +4.3 ps
+   * - ``in_tready`` (333 ps)
+     - +261.5 ps
+     - +43.4 ps
+   * - Egress outputs (333 ps)
+     - +181.1 ps
+     - +36.0 ps
+   * - Ring inputs (5 ns)
+     - +4,200.7 ps
+     - +16.7 ps
+   * - Ring outputs (5 ns)
+     - +4,802.4 ps
+     - +45.0 ps
+
+B0
+--
+
+B0's whole run on the same checkout (its change order then repaired hold
+to 2 ps past the uncertainty and added 79 buffers) had passed ``lock``,
+``size``, ``design``, ``structure``, ``placement``, ``bench``,
+``coverage``, ``crossings``, ``equiv``, ``frozen``, ``grid``, ``lvs`` and
+``gatesim`` when a separate ``slack`` run on the same B0 read hold at FF of
+-0.4 ps against the 10 ps uncertainty, from ``in_tdata[194]`` into
+``u_ingress.beat_data[194]``. The whole run was stopped there, and the
+change order now repairs hold to 5 ps past the uncertainty (b6a0639,
+``b0.rst``).
+
+On B0 of b6a0639, rebuilt on the same checkout, ``signoff run
+signoff/hpe_b0.toml --only slack,electrical,frozen --record`` gives, from
+its timing reports at SS and FF (its TT timing had not finished when this
+record was written, so B0's rows of ``runs/signoff.csv`` still hold
+release 1.0's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (B0, b6a0639)
+     - SS
+     - FF
+   * - Setup WNS, ``func``
+     - +34.4 ps
+     - +215.7 ps
+   * - Setup WNS, ``shift``
+     - +424.4 ps
+     - +590.7 ps
+   * - Hold WNS, either mode, against 10 ps
+     - +19.2 ps
+     - +2.9 ps
+   * - Pins over 100 ps
+     - 1 (``clkbuf_leaf_55_clk/A``, 101.1 ps)
+     - 0
+
+``frozen`` passed (7 of 7). The one pin over B0's slew limit is the input
+of a leaf buffer of A0's clock tree, which B0 keeps frozen; the change
+order's own extraction reads it under 100 ps. It stands in
+``signoff/pending`` (``hpe_b0:electrical:slew/func/SS`` and
+``slew/shift/SS``). Its fix belongs in A0's tree stage, which would repair
+clock nets to the same 99 ps as signal nets, and needs new whole runs of
+both configurations.
+
+Own scripts
+-----------
+
+``make signoff`` runs the own scripts after both whole runs. Since B0's
+whole run was stopped, they were run on their own, with the same commands,
+on the clean checkout once it was at b6a0639 and B0 was rebuilt: all 10
+pass.
+
+::
+
+  PASS scan-shift
+  PASS reset-x
+  PASS check-slvt
+  PASS check-floorplan
+  PASS clock-report
+  PASS cell-classes
+  PASS scan-shift-b0
+  PASS check-slvt-b0
+  PASS eco-report
+  PASS equivalence-b0
+
+``eco-report``: 94 added, 0 removed, 0 resized, 0 moved; hold buffers 2.8%
+of standard-cell area; SLVT 8,476 of 126,664 standard cells (6.7%).
+
+Not run
+-------
+
+- A release run (``--release``) of either configuration: the power goals
+  of 1.1 are open, and the release bars allow no open item.
+- A whole run of the final B0 (b6a0639). Its ``lock``, ``design``, ``size``,
+  ``structure``, ``placement``, ``bench``, ``coverage``, ``crossings``,
+  ``equiv``, ``frozen``, ``grid``, ``lvs`` and ``gatesim`` checks passed on
+  the B0 of f0653fb, whose change order added 79 buffers where the final
+  one adds 94; its ``power``, ``ir``, ``drc``, ``routing``, ``rtl``,
+  ``mutants``, constraint and record checks did not run on either B0.
