@@ -116,28 +116,38 @@ change order now repairs hold to 5 ps past the uncertainty (b6a0639,
 ``b0.rst``).
 
 On B0 of b6a0639, rebuilt on the same checkout, ``signoff run
-signoff/hpe_b0.toml --only slack,electrical,frozen --record`` gives, from
-its timing reports at SS and FF (its TT timing had not finished when this
-record was written, so B0's rows of ``runs/signoff.csv`` still hold
-release 1.0's figures):
+signoff/hpe_b0.toml --only slack,electrical,frozen --record`` gives::
+
+  SIGNOFF FAIL hpe_b0 (not signed off): 2 passed; failed: electrical; not applicable: record
+  fail slew/func/SS: 1 pins over; worst clkbuf_leaf_55_clk/A 0.1011 ns (at most 0.1)
+  fail slew/shift/SS: 1 pins over; worst clkbuf_leaf_55_clk/A 0.1011 ns (at most 0.1)
+
+The checkout's ``signoff/pending`` did not list that pin yet, so the run
+failed rather than stood open, and it wrote no record: B0's rows of
+``runs/signoff.csv`` still hold release 1.0's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (B0, b6a0639)
      - SS
+     - TT
      - FF
    * - Setup WNS, ``func``
      - +34.4 ps
+     - +163.7 ps
      - +215.7 ps
    * - Setup WNS, ``shift``
      - +424.4 ps
+     - +531.8 ps
      - +590.7 ps
    * - Hold WNS, either mode, against 10 ps
      - +19.2 ps
+     - +11.4 ps
      - +2.9 ps
    * - Pins over 100 ps
      - 1 (``clkbuf_leaf_55_clk/A``, 101.1 ps)
+     - 0
      - 0
 
 ``frozen`` passed (7 of 7). The one pin over B0's slew limit is the input

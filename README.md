@@ -47,16 +47,16 @@ memories' abstract models and are estimates: timing through memory pins
 | Target | Specification | 1.0 A0 | 1.0 B0 | 1.1 A0 | 1.1 B0 |
 |---|---|---|---|---|---|
 | Setup WNS, `func`, SS | 833 ps, 25 ps uncertainty, 5% OCV | +43.7 ps (e) | +43.7 ps (e) | +34.4 ps (e) | +34.4 ps (e) |
-| Setup WNS, `func`, TT | 833 ps, 25 ps uncertainty, 5% OCV | +153.2 ps (e) | +152.9 ps (e) | +162.7 ps (e) | not run |
+| Setup WNS, `func`, TT | 833 ps, 25 ps uncertainty, 5% OCV | +153.2 ps (e) | +152.9 ps (e) | +162.7 ps (e) | +163.7 ps (e) |
 | Setup WNS, `func`, FF | 833 ps, 25 ps uncertainty, 5% OCV | +204.9 ps (e) | +204.9 ps (e) | +216.0 ps (e) | +215.7 ps (e) |
 | Setup WNS, `shift`, SS | 10 ns, 25 ps uncertainty, 5% OCV | +356.6 ps (e) | +356.6 ps (e) | +421.9 ps (e) | +424.4 ps (e) |
-| Setup WNS, `shift`, TT | 10 ns, 25 ps uncertainty, 5% OCV | +483.1 ps (e) | +482.8 ps (e) | +530.9 ps (e) | not run |
+| Setup WNS, `shift`, TT | 10 ns, 25 ps uncertainty, 5% OCV | +483.1 ps (e) | +482.8 ps (e) | +530.9 ps (e) | +531.8 ps (e) |
 | Setup WNS, `shift`, FF | 10 ns, 25 ps uncertainty, 5% OCV | +554.5 ps (e) | +554.5 ps (e) | +591.0 ps (e) | +590.7 ps (e) |
 | Hold WNS, `func`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +21.4 ps (e) | +16.5 ps (e) | +24.2 ps (e) | +19.2 ps (e) |
-| Hold WNS, `func`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | +14.1 ps (e) | not run |
+| Hold WNS, `func`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | +14.1 ps (e) | +11.4 ps (e) |
 | Hold WNS, `func`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +9.0 ps (e) | +4.0 ps (e) | +5.1 ps (e) | +2.9 ps (e) |
 | Hold WNS, `shift`, SS | uncertainty 5 ps (A0), 10 ps (B0) | +21.4 ps (e) | +16.5 ps (e) | +24.2 ps (e) | +19.2 ps (e) |
-| Hold WNS, `shift`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | +14.1 ps (e) | not run |
+| Hold WNS, `shift`, TT | uncertainty 5 ps (A0), 10 ps (B0) | +14.3 ps (e) | +9.4 ps (e) | +14.1 ps (e) | +11.4 ps (e) |
 | Hold WNS, `shift`, FF | uncertainty 5 ps (A0), 10 ps (B0) | +9.0 ps (e) | +4.0 ps (e) | +5.1 ps (e) | +2.9 ps (e) |
 | Worst transition on signal nets | 150 ps (A0), 100 ps (B0) | 125.9 ps at SS, 91.4 at TT, 78.0 at FF | 91.4 ps at SS, 80.7 at TT, 78.0 at FF | 132.8 ps at SS, 91.8 at TT, 84.2 at FF | 101.1 ps at SS (one clock-tree pin, open) |
 | Ingress inputs: margin in the budget (`make worst-paths`) | 375 ps input delay | setup +49.2 ps at SS, hold +12.7 ps at FF | setup +49.5 ps at SS, hold +7.0 ps at FF | setup +50.0 ps at SS, hold +4.3 ps at FF | not run |
@@ -159,7 +159,7 @@ verdicts (`runs/signoff_1_1.rst`), whose figures stand in
 | Configuration | Recorded runs (`--record`) | Release run (`--release`) |
 |---|---|---|
 | `hpe` (A0) | whole run on a clean checkout of f0653fb: SIGNOFF OPEN, 27 passed, open: the power goals | not run: open goals |
-| `hpe_b0` (B0) | whole run on f0653fb stopped after 13 checks had passed, when a separate `slack` run on the same B0 read -0.4 ps of hold at FF; `slack`, `electrical` and `frozen` on b6a0639: `slack` and `frozen` passed (hold +2.9 ps at FF against the 10 ps uncertainty) and `electrical` open on one clock-tree pin at 101.1 ps against 100 ps at SS | not run |
+| `hpe_b0` (B0) | whole run on f0653fb stopped after 13 checks had passed, when a separate `slack` run on the same B0 read -0.4 ps of hold at FF; `slack`, `electrical` and `frozen` on b6a0639: SIGNOFF FAIL, `slack` and `frozen` passed (hold +2.9 ps at FF against the 10 ps uncertainty), `electrical` failed on one clock-tree pin at 101.1 ps against 100 ps at SS, which now stands in `signoff/pending`; no record written | not run |
 
 Chip integration takes the views of either revision of either release as
 `doc/integration.rst` describes; the top's clock tree must be balanced to
