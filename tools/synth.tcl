@@ -50,7 +50,14 @@ read_rtl -top [dict get $options top] -parameter NUM_CORES=[dict get $options co
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# CLOCK GATES
+# Left to drive, one enable got a gate for every seven registers or so
+# (2,469 gates for 763 enables). Each gate's clock pin loads the free-running
+# tree with 2.27 fF, four and a half register pins, so up to 16 registers of
+# one enable share a gate. With 32, the deeper branches behind the gates put
+# the port registers 34 ps apart.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -max_bits 16
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
