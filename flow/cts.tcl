@@ -44,6 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
+# Every clock net aims at the slew given, not only the leaves, so that the
+# long upper nets keep B0's limit at sign-off's extraction too.
+set_max_transition -clock_path $clock_net_slew [all_clocks]
 source tools/layout_options.tcl
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options

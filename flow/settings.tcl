@@ -34,6 +34,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30 ;# ps, the window that sign-off gives registers on port paths
 set clock_leaf_slew 70 ;# ps at the registers and clock gates
 set clock_cluster_size 64
+set clock_net_slew 80 ;# ps on every clock net at SS, for B0's 100 ps at sign-off
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_lead 120 ;# ps at SS from the tap to the earliest input flop
 set memory_clock_reach 50 ;# um from the memory's clock pin to the tap's driver
@@ -41,7 +42,7 @@ set memory_clock_reach 50 ;# um from the memory's clock pin to the tap's driver
 # REPAIR AFTER THE TREE
 set repair_slew_margin 34 ;# percent of 150 ps, to 99 ps
 set repair_hold_margin 10
-set route_hold_margin 15 ;# ps on global routes, for what detailed routing takes
+set route_hold_margin 13 ;# ps on global routes, for what detailed routing takes
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
