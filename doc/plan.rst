@@ -196,17 +196,20 @@ Clocks, resets and modes
   ends on a synchronizer's first stage.
 * Clock gates: ``hpe_clock_gate`` instances on the extractor and modifier
   windows and on each idle core's pipeline, plus gates inferred by synthesis
-  on register enables. Their test enable is ``scan_en``.
+  on register enables. The registers of one enable share a gate, up to 16
+  of them, because a gate's clock pin (2.27 fF) loads the free-running tree
+  as much as four and a half register pins. Their test enable is
+  ``scan_en``.
 * Clock tree: ``clk`` enters at the south centre, and one tree from the
-  port reaches 2,469 clock gates and 3,853 registers that no gate drives,
-  balanced against the trees below the large gates (the windows and the
-  cores' pipelines, 256 to 523 registers each). Its leaves aim at a 70 ps
-  slew and drive up to 64 sinks, so the free-running part has about 530
-  buffers. The gates' own clock pins and the ungated registers load that
-  part with 7.5 pF, which sets most of the clock power. Gates with a second
-  clock pin (ICG*DC, 6.2 fF) are not used after the tree. Each memory hangs
-  on its own buffer from the tree net within 50 um whose arrival is nearest
-  120 ps ahead of its first input flop.
+  port reaches 1,303 clock gates and 3,853 registers that no gate drives,
+  balanced against the trees below the gates (the windows and the cores'
+  pipelines hold 256 to 523 registers each). Its leaves aim at a 70 ps
+  slew and drive up to 64 sinks, and every clock net aims at 80 ps at SS,
+  so that the upper nets keep B0's 100 ps limit. The free-running part has
+  about 350 buffers. Gates with a second clock pin (ICG*DC, 6.2 fF) are not
+  used after the tree. Each memory hangs on its own buffer from the tree
+  net within 50 um whose arrival is nearest 120 ps ahead of its first input
+  flop.
 * Scan order: the chains are stitched by place after the first placement,
   then each chain is ordered again by leaf net once the tree exists, so
   that consecutive flops mostly share a leaf net and their stitch needs no
@@ -271,10 +274,12 @@ Size
 ----
 
 The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
-4. The frozen RTL synthesizes to 91,281 cells (14,982 um2), and the routed
-first revision of release 1.1 holds 126,570 (20,072 um2), taps and fill
-apart. The table is ``make cell-classes`` on the build of commit 08c1793;
-release 1.0 (fb428bc) is given beside it.
+4. The frozen RTL synthesizes to 89,892 cells (14,679 um2), and the routed
+first revision of release 1.1 holds 123,441 (19,692 um2), taps and fill
+apart. The table is ``make cell-classes`` on the build of commit 813149a;
+release 1.0 (fb428bc) is given beside it. Release 1.0 synthesized to
+91,281 cells, with a clock gate for about every seven registers of an
+enable (2,469 gates).
 
 .. list-table::
    :header-rows: 1
@@ -287,37 +292,37 @@ release 1.0 (fb428bc) is given beside it.
    * - Flops (scan flops in layout)
      - 26,867
      - 26,867
-     - 9,826
+     - 9,831
      - 26,867
    * - Clock gates
-     - 2,469
-     - 2,469
-     - 675
+     - 1,303
+     - 1,303
+     - 372
      - 2,469
    * - Other synthesized logic
-     - 61,936
-     - 59,700
-     - 6,413
+     - 61,713
+     - 59,887
+     - 6,453
      - 59,851
    * - Buffers of timing-driven placement
      -
-     - 26,038
-     - 2,021
+     - 23,309
+     - 1,852
      - 26,816
    * - Hold buffers
      -
-     - 6,993
-     - 563
+     - 6,534
+     - 513
      - 13,010
    * - Clock tree
      -
-     - 2,158
-     - 332
+     - 2,534
+     - 359
      - 2,919
    * - Slew, capacitance and fanout repair after placement
      -
-     - 1,479
-     - 155
+     - 2,141
+     - 223
      - 1,279
    * - Port buffers
      -
@@ -330,18 +335,18 @@ release 1.0 (fb428bc) is given beside it.
      - 0.2
      - 4
 
-The scan swap adds 1,979 um2 to the same flops (SDFHx1 against DFFHQNx1).
-The largest added class is the buffers that global placement inserts in its
-timing-driven mode, where it repairs slew, load capacitance and fanout on
-its estimated wires and keeps the buffers (11.4% of area in its first
-pass). They serve the transition limit and the review's 100 ps repair
-target (DR-09). A placement without those repairs and one repair after it
-needed about 10,000 fewer buffers, but routed with 27 gcells over capacity
-and a later clock, so it was not taken (``runs/clock_tree.rst``). Hold
-buffers are the second class: 6,993, or 2.8% of cell area, with hold
-repaired to a 10 ps margin over the 5 ps uncertainty (DR-09). The plan's
-figure of about 80,000 cells is replaced by about 91,000 synthesized and
-127,000 placed cells at ``NUM_CORES`` = 4.
+The scan swap adds about 2,000 um2 to the same flops (SDFHx1 against
+DFFHQNx1). The largest added class is the buffers that global placement
+inserts in its timing-driven mode, where it repairs slew, load capacitance
+and fanout on its estimated wires and keeps the buffers. They serve the
+transition limit and the review's 100 ps repair target (DR-09). A
+placement without those repairs and one repair after it needed about
+10,000 fewer buffers, but routed with 27 gcells over capacity and a later
+clock, so it was not taken (``runs/clock_tree.rst``). Hold buffers are the
+second class: 6,534, or 2.6% of cell area, with hold repaired to a 10 ps
+margin over the 5 ps uncertainty in the tree stage and to 13 ps on global
+routes (DR-09). The plan's figure of about 80,000 cells is replaced by
+about 90,000 synthesized and 123,000 placed cells at ``NUM_CORES`` = 4.
 
 Timing budget
 -------------

@@ -3,9 +3,9 @@ Clock tree, hold and buffer recovery (release 1.1)
 
 Release 1.0 met timing, but its clock network and repair buffers were far
 larger than a block placed 32 times on the chip should carry. Release 1.1
-keeps the RTL (0492fa8), the outline, the pins, the floorplan, the power
-grid and the placement of 1.0, and changes only the clock tree stage, the
-scan order and hold repair. Its targets, on the routed A0:
+keeps the RTL (0492fa8), the outline, the pins, the floorplan and the power
+grid of 1.0, and changes the clock gates that synthesis infers, the clock
+tree stage, the scan order and hold repair. Its targets, on the routed A0:
 
 - latest ``clk`` arrival at a register at SS at most 330 ps (project's clock
   report), port registers within their 30 ps window
@@ -225,11 +225,11 @@ own repairs made while cells still spread. Two placements tried to cut them
 - The placer's late repair pass alone: 118,169 placed standard cells, 1,349
   fewer than 1.0, not worth a new placement.
 
-Release 1.1 as built
---------------------
+First 1.1 build
+---------------
 
-Commit 08c1793, ``make route`` and the project's clock report on the
-flow's extraction:
+Commit 08c1793 (the design that f0653fb's sign-off run recorded), ``make
+route`` and the project's clock report on the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +287,194 @@ flow's extraction:
      - +7.5 ps
      -
 
-Placed cells by class (``make cell-classes``): 26,867 scan flops, 2,469
+Placed cells by class in that build: 26,867 scan flops, 2,469
 clock gates, 59,700 other logic cells, 2,158 tree cells, 6,993 hold buffers,
 1,479 slew and load repair buffers, 26,038 buffers of the placer's repairs
 and 862 port buffers.
+
+Clock gates by enable
+---------------------
+
+The sign-off run of the first 1.1 build (f0653fb) left the clock network at
+9.40 mW against 8.0. Its power table put 4.4 mW into the pins that the
+free-running tree drives, and 5.6 pF of those 7.5 pF were the clock pins of
+2,469 clock gates at 2.27 fF each. Synthesis had given them to only 763
+enables. Left to the gate's drive, it split each enable into gates of about
+seven registers (1,068 gates of seven, 696 of four, 443 of six), so a
+register bank of 32 bits took five gate clock pins on the free-running tree.
+A gate pin costs as much as four and a half register pins, while the
+registers behind one enable switch together whether they share a gate or
+not.
+
+Synthesis now gives the registers of one enable a shared gate up to a limit
+(``set_clock_gating -max_bits`` in ``tools/synth.tcl``), and the tree
+builder buffers behind each gate as its load needs. The limit was chosen at
+the tree and at global route from the same RTL, in scratch builds that are
+not kept in the repository (7 or 8 threads, 1.1's tree settings unless
+named). The free-running tree's power is the timer's at TT on the routed
+extraction, with the clock's own activity; it equals sign-off's figure for
+those cells within 1% on the first 1.1 build (8.38 against 8.28 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Gates
+     - Free-running tree
+     - Port registers, SS
+     - Latest register, SS
+     - Result
+   * - First 1.1 build, no limit
+     - 2,469
+     - 531 cells, 8.38 mW
+     - 16.2 ps
+     - 352 ps
+     - as recorded
+   * - Limit 64
+     - 833
+     - 443 cells, 5.30 mW at the tree
+     - not routed
+     - not routed
+     - rejected: 9,176 hold ends under 10 ps before repair (scan 7,310)
+       and 13,700 hold buffers at the tree; 9 congested gcells
+   * - Limit 32
+     - 978
+     - 237 cells, 4.92 mW
+     - 31.7 ps
+     - 412 ps
+     - rejected: port registers over their 30 ps window, gate clock pins
+       at 108 ps at SS
+   * - Limit 24
+     - 1,088
+     - 463 cells, 5.80 mW at the tree
+     - not routed
+     - not routed
+     - rejected: 81 congested gcells, two tracks over
+   * - Limit 16
+     - 1,303
+     - 370 cells, 5.73 mW at the tree
+     - not routed
+     - not routed
+     - 13 congested gcells, one track over; taken on with the clock-net
+       slew below
+
+The port registers' window and the clock nets' slew were then worked on
+with the larger gates:
+
+- Tree cells at most 60 um apart (``-distance_between_buffers``): the
+  builder moved its root buffer 76 um from the clock pin, whose wire then
+  read 104 ps at SS. On 1.1's netlist the latest register came at 421 ps
+  and the port registers 34.9 ps apart. Rejected.
+- Clock nets buffered past 60 um (``repair_clock_nets -max_wire_length``)
+  after the tree: 82 buffers on 45 nets unbalanced the tree, and hold
+  repair added 9,369 buffers with setup at -4.8 ps. Rejected.
+- A slew target on every clock net (``set_max_transition -clock_path``)
+  with the limit of 32: at 60, 70 and 80 ps the port registers came 30.6,
+  40.2 and 33.8 ps apart. The upper nets stayed under 67 ps at SS, where the
+  first 1.1 build had a leaf buffer's input at 87.5 ps in the flow and
+  101.1 ps at sign-off.
+- A tighter skew bound for the builder (20 and 15 ps, with the limit of 32
+  and 80 ps): 20 gave the same tree, 15 gave 13 congested gcells.
+- A buffer for each leaf net's early port registers, at the tree and again
+  on global routes: the estimates do not rank the registers as the routed
+  extraction does. The placement estimate put the port registers 19 ps
+  apart and global routing 44 ps, where routing gave 34, and each round of
+  buffers moved the latest register further out. Rejected.
+
+The limit of 16 with the 80 ps slew target on every clock net met the
+window (20.9 ps) and routed with 6 congested gcells. Its route stage added
+2,331 hold buffers on global routes at the 15 ps margin, 7,383 in all. Scan
+orders that weigh a later leaf net at 2 and 4 um per ps gave 7,436 and
+7,315. The route stage's margin on global routes was then lowered to 13 ps:
+6,534 hold buffers, with hold at FF after routing +5.5 ps in the flow
+(+7.8 ps at 15 ps, +5.0 ps at 12 ps). The tree stage keeps its 10 ps
+margin.
+
+Release 1.1 as built
+--------------------
+
+Commit 813149a, ``make route``, the project's clock report and ``make
+cell-classes`` on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (fb428bc)
+     - First 1.1 build (08c1793)
+     - Release 1.1 (813149a)
+     - Target
+   * - Latest ``clk`` arrival at a register, SS
+     - 428 ps
+     - 352 ps
+     - 375 ps
+     - 330 ps
+   * - ``clk`` at registers, SS
+     - 370 to 428 ps
+     - 315 to 352 ps
+     - 320 to 375 ps
+     -
+   * - ``clk`` at port registers, SS (window)
+     - 377 to 400 ps (23.0 ps)
+     - 321 to 337 ps (16.2 ps)
+     - 331 to 352 ps (21.2 ps)
+     - 30 ps
+   * - ``clk`` at registers, FF
+     - 220 to 252 ps
+     - 188 to 216 ps
+     - 185 to 222 ps
+     -
+   * - ``clk`` at port registers, FF (window)
+     - 221 to 240 ps (18.5 ps)
+     - 193 to 203 ps (10.0 ps)
+     - 192 to 212 ps (20.3 ps)
+     - 30 ps
+   * - ``clk`` at memories, SS
+     - 307 to 372 ps
+     - 240 to 351 ps
+     - 260 to 361 ps
+     -
+   * - Clock gates
+     - 2,469
+     - 2,469
+     - 1,303
+     -
+   * - Tree cells
+     - 2,919 (478 BUFx12, 936 BUFx8, 1,505 BUFx4)
+     - 2,158 (432 BUFx12, 750 BUFx8, 976 BUFx4)
+     - 2,534 (580 BUFx12, 339 BUFx8, 1,615 BUFx4)
+     -
+   * - Tree cells on the free-running clock
+     - 978
+     - 532 (102 BUFx12, 363 BUFx8, 67 BUFx4)
+     - 350 (98 BUFx12, 132 BUFx8, 120 BUFx4)
+     -
+   * - Hold buffers
+     - 13,010
+     - 6,993
+     - 6,534
+     - 7,000
+   * - Placed standard cells (taps and fill apart)
+     - 134,078
+     - 126,570
+     - 123,441
+     - 120,000
+   * - Setup WNS at SS, flow extraction
+     - +33.4 ps
+     - +26.2 ps
+     - +11.8 ps
+     -
+   * - Hold WNS at FF, flow extraction
+     - +7.9 ps
+     - +7.5 ps
+     - +5.5 ps
+     -
+
+The tree has more cells than the first 1.1 build, all of them behind the
+gates, where they switch only with their enable. The free-running part lost
+182 buffers. The latest register clock comes 23 ps later, because the
+deepest branches now run through a gate and one or two buffers behind it,
+and the builder balances every branch against them.
 
 Power by class at the workload, TT, from sign-off's power table of the
 whole A0 runs (``scripts/power_classes.py``; 1.0 from the release run of

@@ -314,3 +314,83 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,572
      - ``signoff_1_1.rst``, ``b0.rst``
+   * - Release 1.1, clock gates of one enable shared up to 64 registers (rejected)
+     - scratch synthesis on 14c07da
+     - global route
+     - +3.6
+     - 
+     - 
+     - 9 gcells, 2 tracks
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - Release 1.1, gates shared up to 32 registers (rejected: port registers 31.7 ps apart)
+     - scratch synthesis on 14c07da
+     - detailed route
+     - +21.7
+     - 0.0
+     - +5.4
+     - 7 gcells, 1 track
+     - 0
+     - 
+     - ``clock_tree.rst``
+   * - Release 1.1, gates shared up to 24 registers (rejected)
+     - scratch synthesis on 14c07da
+     - global route
+     - +6.4
+     - 
+     - 
+     - 81 gcells, 2 tracks
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - Release 1.1, gates shared up to 16 registers, 1.1's tree settings
+     - scratch synthesis on 14c07da
+     - global route
+     - +3.0
+     - 
+     - 
+     - 13 gcells, 1 track
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - Release 1.1, tree cells at most 60 um apart, 1.1's netlist (rejected: clock pin wire at 104 ps, port registers 34.9 ps apart)
+     - scratch settings on 14c07da
+     - detailed route
+     - +14.2
+     - 0.0
+     - +7.4
+     - 1 gcell, 1 track
+     - 0
+     - 36,345
+     - ``clock_tree.rst``
+   * - Release 1.1, gates up to 32, every clock net at 80 ps (rejected: port registers 33.8 ps apart)
+     - scratch settings on 14c07da
+     - detailed route
+     - +19.6
+     - 0.0
+     - +9.2
+     - 4 gcells, 1 track
+     - 0
+     - 36,106
+     - ``clock_tree.rst``
+   * - Release 1.1, gates up to 16, every clock net at 80 ps, hold to 15 ps on global routes (7,383 hold buffers)
+     - scratch settings on 14c07da
+     - detailed route
+     - +11.3
+     - 0.0
+     - +7.8
+     - 6 gcells, 1 track
+     - 0
+     - 36,250
+     - ``clock_tree.rst``
+   * - Release 1.1 as built: gates up to 16, every clock net at 80 ps, hold to 13 ps on global routes
+     - 813149a
+     - detailed route
+     - +11.8
+     - 0.0
+     - +5.5
+     - 5 gcells, 1 track
+     - 0
+     - 36,185
+     - ``clock_tree.rst``
