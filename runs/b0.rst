@@ -138,10 +138,8 @@ On the earlier grid (a712690) the change order added 103 buffers for 3
 nets over 100 ps at SS; that run's figures are in the history of this
 record.
 
-.. image:: b0_changes.png
-
-The cells that B0 adds, each marked with a cross (``make b0-picture``). They
-are spread over the block, most in the centre and the south strip.
+The picture of those cells is in the history of this record; the one
+below is release 1.1's.
 
 Not checked
 -----------
@@ -172,3 +170,17 @@ hold +2.9 ps at FF and setup +34.4 ps at SS, and one pin over 100 ps: the
 input of the clock-tree leaf buffer ``clkbuf_leaf_55_clk`` at 101.1 ps at
 SS. The tree is A0's and frozen in B0, so that pin is open
 (``signoff_1_1.rst``).
+
+The second 1.1 build shares each clock gate among up to 16 registers of one
+enable and aims every clock net at 80 ps (813149a), so the change order ran
+again on its A0. On the order's own extraction that A0 had one net over
+100 ps at SS and hold +0.5 ps at FF against B0's 10 ps uncertainty. The
+order added 52 buffers and resized, moved and removed none. It left no pin
+over 100 ps, hold +5.3 ps at FF and setup +13.5 ps at SS, 2.6% of cell area
+in hold buffers and 10,562 SLVT cells (8.6%, ``make eco-report``). The
+highest clock-tree pin of that A0 reads 71.5 ps at SS in the flow, against
+the 87.5 ps that became 101.1 ps at sign-off on the first build.
+
+.. image:: b0_changes.png
+
+The cells that this B0 adds, each marked with a cross (``make b0-picture``).

@@ -394,7 +394,9 @@ Release 1.1 as built
 --------------------
 
 Commit 813149a, ``make route``, the project's clock report and ``make
-cell-classes`` on the flow's extraction:
+cell-classes`` on the flow's extraction. Tree cells on the free-running
+clock are counted here by the tree's structure, from the clock port to the
+first gate; the power table below counts them by activity.
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +480,10 @@ and the builder balances every branch against them.
 
 Power by class at the workload, TT, from sign-off's power table of the
 whole A0 runs (``scripts/power_classes.py``; 1.0 from the release run of
-3f4c6d4, 1.1 from the run of f0653fb). The memories' rows hold their
-Liberty power only; sign-off's ``power_mw`` adds the specification's
-1.5 mW for each of them.
+3f4c6d4, the first 1.1 build from the run of f0653fb, 1.1 from the run of
+11a7fc9). A tree buffer counts as free-running where its input toggles at
+least once a nanosecond. The memories' rows hold their Liberty power only;
+sign-off's ``power_mw`` adds the specification's 1.5 mW for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +491,8 @@ Liberty power only; sign-off's ``power_mw`` adds the specification's
    * - Class
      - 1.0 cells
      - 1.0 power
+     - First 1.1 cells
+     - First 1.1 power
      - 1.1 cells
      - 1.1 power
    * - Tree, free-running, BUFx12
@@ -495,56 +500,80 @@ Liberty power only; sign-off's ``power_mw`` adds the specification's
      - 2.211 mW
      - 102
      - 2.047 mW
+     - 99
+     - 2.119 mW
    * - Tree, free-running, BUFx8
      - 489
      - 5.584 mW
      - 363
      - 5.522 mW
+     - 134
+     - 2.138 mW
    * - Tree, free-running, BUFx4
      - 364
      - 2.177 mW
      - 67
      - 0.711 mW
+     - 130
+     - 1.398 mW
    * - Tree, behind clock gates
      - 1,941
      - 0.114 mW
      - 1,626
      - 0.110 mW
+     - 2,171
+     - 0.124 mW
    * - Clock gates
      - 2,469
      - 0.979 mW
      - 2,469
      - 1.012 mW
+     - 1,303
+     - 0.586 mW
    * - Clock network (``clock_power_mw``)
      -
      - 11.07 mW
      -
      - 9.40 mW
+     -
+     - 6.36 mW
    * - Flops
      - 26,867
      - 6.244 mW
      - 26,867
      - 6.301 mW
+     - 26,867
+     - 6.337 mW
    * - Hold buffers
      - 13,010
      - 0.022 mW
      - 6,993
+     - 0.013 mW
+     - 6,534
      - 0.013 mW
    * - Other cells
      - 88,813
      - 0.596 mW
      - 88,083
      - 0.567 mW
+     - 86,203
+     - 0.603 mW
    * - Memories (Liberty)
      - 19
      - 63.832 mW
      - 19
      - 63.832 mW
+     - 19
+     - 63.844 mW
 
-The free-running BUFx8 leaves carry most of the tree's power: each drives
-up to 64 clock-gate and register pins at a 70 ps slew, and their own
-internal power grows with that load. The clock network fell by 1.67 mW,
-against the 3.07 mW that the goal asks.
+With a shared gate for up to 16 registers, the free-running tree drives
+1,166 fewer gate clock pins (2.6 pF), and its leaves are BUFx4 and BUFx8
+where they were mostly BUFx8. The free-running tree fell from 8.28 to
+5.66 mW and the gates from 1.01 to 0.59 mW. The 545 more buffers behind
+the gates cost 0.01 mW, because they switch only with their enable, and
+the flops' power is unchanged, since the same enables gate them. The
+clock network is 6.36 mW against the goal of 8.0, and the block 105.66 mW
+against 107.5.
 
 The picture shows the clock nets over the floorplan (``make
 pictures-route``).
@@ -554,12 +583,10 @@ pictures-route``).
 Open
 ----
 
-- The latest register clock is 352 ps against 330. The builder balances
-  every branch against its deepest gated one, and our own trunk could not
-  make it balance the gated branches below it.
-- The clock network is 9.40 mW against 8.0. The pins alone that the
-  free-running tree must drive cost 4.4 mW and the clock gates' own power
-  1.0 mW, which leaves 2.6 mW for the tree's buffers and wires; ours take
-  about 4.0 mW.
-- 126,570 placed cells against 120,000. The placer's repairs keep about
-  26,000 buffers, and the placement without them did not route as well.
+- The latest register clock is 375 ps against 330 (352 ps in the first 1.1
+  build). The builder balances every branch against its deepest gated one,
+  which now runs through a shared gate and one or two buffers behind it.
+  Our own trunk could not make it balance the gated branches below it.
+- 123,441 placed cells against 120,000. The placer's repairs keep 23,309
+  buffers, and the placement without them did not route as well.
+- Both stand in ``signoff/pending`` with these figures.

@@ -394,3 +394,23 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,185
      - ``clock_tree.rst``
+   * - Whole sign-off run of A0 with ``--record`` on a clean checkout: SIGNOFF PASS, both power goals met
+     - 11a7fc9 (design of 813149a)
+     - sign-off
+     - +22.8
+     - 0.0
+     - +5.7
+     - 
+     - 0
+     - 36,185
+     - ``signoff_1_1.rst``, ``clock_tree.rst``
+   * - Whole sign-off run of B0 with ``--record`` on the same checkout: SIGNOFF PASS, 52 cells added
+     - 11a7fc9 (design of 813149a)
+     - sign-off
+     - +22.0
+     - 0.0
+     - +0.7
+     - 
+     - 0
+     - 36,189
+     - ``signoff_1_1.rst``, ``b0.rst``

@@ -1,26 +1,178 @@
 Sign-off of release 1.1
 =======================
 
-Release 1.1 is the design of commit 025d326: the RTL frozen at 0492fa8, the
-floorplan, power grid and placement of release 1.0, and the clock tree,
-scan order and hold repair of ``clock_tree.rst``. B0's change order repairs
-hold to 2 ps past its 10 ps uncertainty.
+Release 1.1 is the design of commit 813149a: the RTL frozen at 0492fa8, the
+floorplan and power grid of release 1.0, clock gates shared by up to 16
+registers of one enable, and the clock tree, scan order and hold repair of
+``clock_tree.rst``. B0's change order repairs hold to 5 ps past its 10 ps
+uncertainty.
 
 The figures come from one ``make signoff SIGNOFF_FLAGS=--record
-SIGNOFF_JOBS=14`` on a fresh clone of commit f0653fb (025d326 with the
+SIGNOFF_JOBS=14`` on a fresh clone of commit 11a7fc9 (813149a with its
 first records), with its build linked to a folder of its own. The build
-(synthesis to both revisions' GDS and views) took 14 minutes, and each
-configuration then had one whole run with ``--record``, one after the
-other. A0's run wrote its figures to ``runs/signoff.csv``. No run with
-``--release`` was made: release 1.1 has open goals, and the release bars
-allow none.
+(synthesis to both revisions' GDS and views) took about 7 minutes; the two
+whole runs and the own scripts then took 1 h 22 min, with 15.0 GB in the
+largest process. Both runs wrote their figures to ``runs/signoff.csv``.
 
 Figures that rest on the memories' abstract models are estimates: timing
 through memory pins (one typical view with a 10% derate), SRAM power and
 the drop.
 
-A0
---
+Verdicts
+--------
+
+::
+
+  hpe: SIGNOFF PASS hpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record (2651 s)
+  hpe_b0: SIGNOFF PASS hpe_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record (2203 s)
+
+The goals of both configurations::
+
+  pass clock_power_mw: 6.3639 (at most 8)
+  pass power_mw: 105.66 (at most 107.5)
+  pass ir_drop_pct: 0.84229 (at most 1)
+  pass changed_cells: 52 (at most 2500)      (B0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First 1.1 build, A0 (f0653fb)
+     - 1.1, A0
+     - 1.1, B0
+   * - Setup WNS, ``func``, SS / TT / FF
+     - +34.4 / +162.7 / +216.0 ps
+     - +22.8 / +167.3 / +226.7 ps
+     - +22.0 / +169.4 / +226.8 ps
+   * - Setup WNS, ``shift``, SS / TT / FF
+     - +421.9 / +530.9 / +591.0 ps
+     - +397.9 / +516.0 / +582.0 ps
+     - +397.9 / +518.1 / +582.0 ps
+   * - Hold WNS, either mode, SS / TT / FF
+     - +24.2 / +14.1 / +5.1 ps
+     - +17.1 / +10.4 / +5.7 ps
+     - +17.0 / +9.6 / +0.7 ps (10 ps uncertainty)
+   * - Worst transition, SS / TT / FF
+     - 132.8 / 91.8 / 84.2 ps
+     - 104.0 / 71.1 / 67.2 ps
+     - 94.6 / 71.1 / 67.2 ps
+   * - Register clock pin slew at TT (at most 60 ps)
+     -
+     - 46.8 ps
+     - 46.8 ps
+   * - Port registers from their mean, SS (at most 41.65 ps)
+     -
+     - 14.8 ps
+     - 14.8 ps
+   * - Placed cells, cell area
+     - 126,570, 20,072 um2
+     - 123,441, 19,692 um2
+     - 123,493, 19,696 um2
+   * - Clock network power (``clock_power_mw``)
+     - 9.40 mW
+     - 6.36 mW
+     - 6.36 mW
+   * - Power at the workload (``power_mw``)
+     - 108.62 mW
+     - 105.66 mW
+     - 105.66 mW
+   * - Drop, VDD / VSS
+     - 0.84% / 0.81%
+     - 0.84% / 0.80%
+     - 0.84% / 0.80%
+   * - Coverage, lines / branches; mutants, all / control
+     -
+     - 99.0% / 98.4%; 90% / 95%
+     -
+   * - Router and deck violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+The worst A0 hold end at FF is the ingress input ``in_meta[50]`` into
+``u_ingress.cur_meta[50]`` (+5.9 ps in ``make worst-paths``, +5.7 ps in the
+run); the flow's own extraction gave +5.5 ps for its worst end. On B0 the
+same end holds with +0.9 ps in ``make worst-paths`` and +0.7 ps in the run
+against the 10 ps uncertainty, where the change order's own extraction
+reads +5.3 ps for its worst end. The order repairs on the flow's
+extraction, which reads these ingress inputs about 4 ps better than
+sign-off, so B0 passes with less than the 5 ps that it aims at. Setup at
+SS is 11 ps better in sign-off than in the flow (+22.8 against +11.8 ps).
+
+The ``rtl`` check again leaves 20 of its 82,890 compare points
+(``u_ingress.rec_len`` and 17 more) to 20,000 random cycles; the equivalence
+checker proves both netlists equal to the RTL.
+
+Port margins, from ``make worst-paths`` on each revision's routed database
+with the parasitics of its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - A0 setup at SS
+     - A0 hold at FF
+     - B0 hold at FF
+   * - Ingress inputs (375 ps)
+     - +59.4 ps
+     - +5.9 ps
+     - +0.9 ps
+   * - ``in_tready`` (333 ps)
+     - +208.6 ps
+     - +71.7 ps
+     - +66.7 ps
+   * - Egress outputs (333 ps)
+     - +117.8 ps
+     - +27.5 ps
+     - +22.5 ps
+   * - Ring inputs (5 ns)
+     - +4,435.8 ps
+     - +10.9 ps
+     - +5.9 ps
+   * - Ring outputs (5 ns)
+     - +4,796.8 ps
+     - +46.9 ps
+     - +41.9 ps
+
+Egress setup fell from +181.1 to +117.8 ps, because the registers now get
+their clock later (375 against 352 ps at the latest) while the output
+budget counts from the mean arrival.
+
+Own scripts
+-----------
+
+All 10 pass after the two whole runs::
+
+  PASS scan-shift
+  PASS reset-x
+  PASS check-slvt
+  PASS check-floorplan
+  PASS clock-report
+  PASS cell-classes
+  PASS scan-shift-b0
+  PASS check-slvt-b0
+  PASS eco-report
+  PASS equivalence-b0
+
+``eco-report``: 52 added, 0 removed, 0 resized, 0 moved; hold buffers 2.6%
+of standard-cell area; SLVT 10,562 of 123,493 standard cells (8.6%).
+
+Not run
+-------
+
+- The release run (``--release``) of this design had not been made when
+  these records were written.
+
+The first build
+---------------
+
+The first 1.1 build (design of 025d326, with a clock gate for about every
+seven registers of an enable) was recorded from a clean checkout of
+f0653fb. Its records follow; its figures in ``runs/signoff.csv`` were
+replaced by the runs above.
+
+First build, A0
+---------------
 
 ::
 
@@ -102,8 +254,8 @@ parasitics of this run:
      - +4,802.4 ps
      - +45.0 ps
 
-B0
---
+First build, B0
+---------------
 
 B0's whole run on the same checkout (its change order then repaired hold
 to 2 ps past the uncertainty and added 79 buffers) had passed ``lock``,
@@ -158,8 +310,8 @@ order's own extraction reads it under 100 ps. It stands in
 clock nets to the same 99 ps as signal nets, and needs new whole runs of
 both configurations.
 
-Own scripts
------------
+First build, own scripts
+------------------------
 
 ``make signoff`` runs the own scripts after both whole runs. Since B0's
 whole run was stopped, they were run on their own, with the same commands,
@@ -182,8 +334,8 @@ pass.
 ``eco-report``: 94 added, 0 removed, 0 resized, 0 moved; hold buffers 2.8%
 of standard-cell area; SLVT 8,476 of 126,664 standard cells (6.7%).
 
-Not run
--------
+First build, not run
+--------------------
 
 - A release run (``--release``) of either configuration: the power goals
   of 1.1 are open, and the release bars allow no open item.
