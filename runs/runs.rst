@@ -414,3 +414,13 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,189
      - ``signoff_1_1.rst``, ``b0.rst``
+   * - Release runs (``--release``) of A0 and B0 on a clean checkout: SIGNOFF PASS for both, every recorded figure matched
+     - ddb0d13 (design of 813149a)
+     - sign-off
+     - +22.8
+     - 0.0
+     - +5.7 (B0 +0.7)
+     - 
+     - 0
+     - 36,185
+     - ``signoff_1_1.rst``

@@ -157,11 +157,26 @@ All 10 pass after the two whole runs::
 ``eco-report``: 52 added, 0 removed, 0 resized, 0 moved; hold buffers 2.6%
 of standard-cell area; SLVT 10,562 of 123,493 standard cells (8.6%).
 
-Not run
--------
+Release runs
+------------
 
-- The release run (``--release``) of this design had not been made when
-  these records were written.
+After the records were committed (ddb0d13), ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` ran on a fresh clone of ddb0d13
+with a build folder of its own. It built both revisions (the routed DEFs of
+A0 and B0 are byte for byte those of the recorded runs' build), ran both
+release runs and the own scripts in 1 h 26 min, with 16.1 GB in the
+largest process::
+
+  hpe: SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (2400 s)
+  hpe_b0: SIGNOFF PASS hpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults (2448 s)
+  0 failing
+
+The release runs add the ``record`` check, which compares each figure with
+``runs/signoff.csv``: 19 of 19 figures of A0 and 20 of 20 of B0 passed,
+among them A0's
+``setup_slack_ns`` 0.022791, ``hold_slack_ns`` 0.005732, ``power_mw``
+105.66 and ``synth_cells`` 89,892, each equal to the record. All 10 own
+scripts passed again.
 
 The first build
 ---------------

@@ -17,13 +17,13 @@ for A0 and for B0 with the release bars, and every own script passes.
 Release 1.1 (design of 813149a) keeps the RTL, outline, pins, floorplan
 and power grid of 1.0. Synthesis shares each clock gate among up to 16
 registers of one enable, and the clock tree, the scan order and hold repair
-are rebuilt. On a clean checkout of 11a7fc9, `make signoff
-SIGNOFF_FLAGS=--record` gives SIGNOFF PASS for A0 (28 checks) and
-for B0 (29 checks), with the two power goals of 1.1 met (clock network 6.36 mW
-against 8.0, block 105.66 mW against 107.5), and every own script passes.
-No release run (`--release`) of 1.1 has been made yet, so 1.1 is **not
-signed off**. The targets of 1.1 for the clock's latency and the placed
-cell count are missed (see Status).
+are rebuilt. It is **signed off**: on a clean checkout of commit ddb0d13,
+`make signoff SIGNOFF_FLAGS=--release` gives SIGNOFF PASS for A0 (29
+checks) and for B0 (30 checks) with the release bars, and every own script
+passes. The two power goals of 1.1 are met (clock network 6.36 mW against
+8.0, block 105.66 mW against 107.5). The targets of 1.1 for the clock's
+latency and the placed cell count are missed and stand in
+`signoff/pending` as the project's own items (see Status).
 
 ![Routed layout of A0, release 1.1](runs/layout.png)
 
@@ -32,7 +32,8 @@ cell count are missed (see Status).
 Release 1.0 figures are from the release runs of `make signoff` on a clean
 checkout of 3f4c6d4 (`runs/signoff_release.rst`). Release 1.1 figures are
 from the whole runs of `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of 11a7fc9, design of 813149a (`runs/signoff_1_1.rst`). The clock
+checkout of 11a7fc9, design of 813149a, which the release runs on a clean
+checkout of ddb0d13 matched (`runs/signoff_1_1.rst`). The clock
 figures come from `make clock-report` on the same layout
 (`runs/clock_tree.rst`). A row names its command where it is not
 sign-off. Figures marked (e) rest on the memories' abstract models and are
@@ -82,6 +83,9 @@ Closed:
   the layout, the power grid, the clock tree, the scan order and the B0
   change order have changed.
 - Release 1.0 is signed off (`runs/signoff_release.rst`).
+- Release 1.1 is signed off: both release runs give SIGNOFF PASS on a
+  clean checkout of ddb0d13, and all 10 own scripts pass
+  (`runs/signoff_1_1.rst`).
 - Release 1.1's clock power: synthesis gave one enable a gate for about
   every seven registers (2,469 gates for 763 enables), and each gate's
   clock pin loads the free-running tree like four and a half register
@@ -125,9 +129,6 @@ Open:
   at sign-off, on the ingress metadata input `in_meta[50]`, where the
   change order's own extraction reads +5.3 ps for the worst end. It passes,
   but with less margin than the order aims at (`runs/b0.rst`).
-- No release run (`--release`) of 1.1 has been made, so 1.1 is not signed
-  off. The recorded figures in `runs/signoff.csv` are those that a release
-  run compares with.
 - There is one level, so no flat timing across levels is run.
 - Sign-off's `rtl` check leaves 20 of its 82,890 compare points
   (`u_ingress.rec_len` and 17 more) to 20,000 random cycles, in
@@ -152,13 +153,18 @@ clean checkout of 3f4c6d4, with its own scripts.
 Release 1.1 is the design of commit 813149a: the same RTL, floorplan and
 grid, clock gates shared by up to 16 registers of one enable, the clock
 tree, scan order and hold repair of `runs/clock_tree.rst`, and B0's change
-order with hold repaired to 5 ps past its uncertainty. Its verdicts so far
+order with hold repaired to 5 ps past its uncertainty. Its verdicts
 (`runs/signoff_1_1.rst`), whose figures stand in `runs/signoff.csv`:
 
 | Configuration | Recorded run (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `hpe` (A0) | whole run on a clean checkout of 11a7fc9: SIGNOFF PASS, 28 passed (2,651 s) | not run yet |
-| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,203 s) | not run yet |
+| `hpe` (A0) | whole run on a clean checkout of 11a7fc9: SIGNOFF PASS, 28 passed (2,651 s) | SIGNOFF PASS, 29 checks passed (2,400 s) |
+| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,203 s) | SIGNOFF PASS, 30 checks passed (2,448 s) |
+
+The release runs come from one `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=14` on a clean checkout of ddb0d13 (813149a with its
+records), which built both revisions and ran both release runs and the own
+scripts in 1 h 26 min, with 16.1 GB in the largest process.
 
 The first 1.1 build (design of b6a0639, a gate for about every seven
 registers) had SIGNOFF OPEN for A0 on its power goals, and one B0 clock-tree
