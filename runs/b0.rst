@@ -181,6 +181,15 @@ in hold buffers and 10,562 SLVT cells (8.6%, ``make eco-report``). The
 highest clock-tree pin of that A0 reads 71.5 ps at SS in the flow, against
 the 87.5 ps that became 101.1 ps at sign-off on the first build.
 
+B0's whole sign-off run on a clean checkout of 11a7fc9 gave SIGNOFF PASS
+(29 checks, and 30 in the release run of ddb0d13), with no pin over 100 ps
+(worst 94.6 ps at SS) and hold +0.7 ps at FF against the 10 ps uncertainty
+(``signoff_1_1.rst``). The worst end is the ingress input ``in_meta[50]``
+into ``u_ingress.cur_meta[50]`` (+0.9 ps in ``make worst-paths``), where
+the order's own extraction reads about 4 ps more. So B0 keeps less than
+the 5 ps that the order aims at. A larger order margin would cover the gap,
+but was not run.
+
 .. image:: b0_changes.png
 
 The cells that this B0 adds, each marked with a cross (``make b0-picture``).
