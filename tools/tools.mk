@@ -8,6 +8,12 @@ define synthesize
 	  out $(1) threads $(THREADS) files "$(RTL)" > $(1)/synth.log 2>&1
 endef
 
+# $(1): the stage folder, $(2): the RTL files, for a revision's patched copy.
+define synthesize_files
+	gatesyn tools/synth.tcl top hpe cores $(NUM_CORES) sdc constraints/hpe_func.sdc \
+	  out $(1) threads $(THREADS) files "$(2)" > $(1)/synth.log 2>&1
+endef
+
 # LAYOUT
 # $(1): the stage (flow/$(1).tcl), which reads and writes under BUILD_DIR.
 define layout
@@ -30,14 +36,15 @@ endef
 
 # EQUIVALENCE
 # $(1): a work folder on a real path, $(2): the netlist, $(3): the hints of
-# its synthesis, $(4): more options of the reference. The checker refuses paths through links and inputs in its
+# its synthesis, $(4): more options of the reference, $(5): its RTL files if
+# not the design's own. The checker refuses paths through links and inputs in its
 # working folder, so the inputs are copied one folder below it. Scan shift is
 # held off and both clocks tick.
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/hints
 	gatesyn ref --top hpe -G NUM_CORES=$(NUM_CORES) $(addprefix --lib ,$(EQ_LIBS)) $(4) \
-	  -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1
+	  -o $(1)/in/ref.v $(or $(5),$(RTL)) > $(1)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: hpe" "verilog_design2_top: hpe" \
