@@ -79,7 +79,9 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow"
 # The block's half of the 2% per rail, the top keeping the other half
 [[goal]]
 figure = "ir_drop_pct"
-max = 1.0# POWER AT THE WORKLOAD
+max = 1.0
+
+# POWER AT THE WORKLOAD
 # Release 1.1 bounds the clock network (tree cells and clock gates) and the
 # whole block, at TT with the bench's activity.
 [[goal]]
@@ -89,5 +91,3 @@ max = 8.0
 [[goal]]
 figure = "power_mw"
 max = 107.5
-
-
