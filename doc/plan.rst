@@ -348,6 +348,72 @@ margin over the 5 ps uncertainty in the tree stage and to 13 ps on global
 routes (DR-09). The plan's figure of about 80,000 cells is replaced by
 about 90,000 synthesized and 123,000 placed cells at ``NUM_CORES`` = 4.
 
+Spare cells
+-----------
+
+From release 1.2 the first revision carries spare cells, so that a change
+of function found after tape-out can be made in metal and vias, without new
+base layers for the 32 engines of the chip. They serve any change, not one
+that is known.
+
+The spares stand in 76 groups on a grid of 22 um over the core. A grid point
+that falls on a memory, its halo or a channel moves to the nearest point
+with 4 um of row on either side, or is dropped when none lies within half a
+pitch. Every standard cell then has a whole group within 25 um
+(``make spare-reach`` measures the farthest). Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - Any function, and the AND and OR terms of a decode
+   * - ``AO21x1``
+     - 4
+     - The netlist's most common complex form (AND-OR and AND-OR-AND),
+       and a 2:1 select or a held enable in two cells
+   * - ``OA21x2``
+     - 3
+     - The OR-AND form; an AND gate with one OR input left tied low
+   * - ``INVx2``
+     - 3
+     - Polarity, since the flops give only ``QN``
+   * - ``XOR2x1``
+     - 1
+     - Compare and parity terms
+   * - ``BUFx2``, ``BUFx4``
+     - 2 and 1
+     - Hold delay, and drive for a long connection
+   * - ``SDFHx1``
+     - 2
+     - A state bit, already on the clock tree and a scan chain
+   * - ``TIELOx1``
+     - 1
+     - Holds every input of the group low
+
+Gates are RVT, as most of the netlist's gates are, and the flops are the
+LVT scan flops of the rest of the design. A group is 24 spares and its tie,
+1,900 cells and 207 um2 in all, 1.5% of the placed cells. The mix follows
+the netlist's own gates: two-level AND-OR logic and inverters make up most
+of it, and a change of a few tens of gates needs four of each of the common
+kinds near one place.
+
+Every input of a group is tied low through its tie cell and every output is
+open. The gates are placed after global placement, legalized with the rest
+and then fixed, and no later step moves, resizes, removes or uses them. The
+scan stage's clean-up of idle buffers skips them, and repair is kept off
+them and off their tie nets. The flops take the clock port and a place in
+the nearest chain when they are made, so the tree builder hangs them on the
+tree and the chains pass through them, and a change that uses one moves
+neither. Each stage reports the spares by kind and stops when one has
+changed. The tie net is named apart from its tie cell (``spare_N_low`` for
+``spare_N_tie``): sign-off's timing took the nodes of a net that shares an
+instance's name for that instance's pins, and counted the net as not
+extracted.
+
 Timing budget
 -------------
 

@@ -4,6 +4,7 @@ set build $::env(BUILD_DIR)
 read_db $build/place/hpe.odb
 source flow/kit.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
 # Every clock net aims at the slew given, not only the leaves, so that the
 # long upper nets keep B0's limit at sign-off's extraction too.
 set_max_transition -clock_path $clock_net_slew [all_clocks]
+spare_free_flops
 source tools/layout_options.tcl
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
@@ -116,6 +118,7 @@ detailed_placement
 # SCAN ORDER
 estimate_parasitics -placement
 scan_order_by_leaf $scan_chains $scan_late_weight
+spare_hold
 detailed_placement
 
 # HOLD ENDS BY KIND
@@ -156,6 +159,7 @@ hold_ends "after hold repair"
 
 # DETAILED PLACEMENT
 detailed_placement
+spare_report cts $spare_kinds $spare_tie
 check_placement -verbose
 
 # RESULTS

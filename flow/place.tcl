@@ -6,6 +6,7 @@ source flow/kit.tcl
 set scan_en_free 1
 read_sdc constraints/hpe_func.sdc
 source flow/scan.tcl
+source flow/spares.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -27,6 +28,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARES
+# Groups of spare cells go in after global placement, at the centres of their
+# grid, and detailed placement gives them their places. They stay fixed there.
+spare_create $spare_pitch $spare_reach $spare_kinds $spare_tie
+spare_report created $spare_kinds $spare_tie
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -34,6 +41,8 @@ repair_timing -setup -skip_pin_swap -max_passes 10
 
 # DETAILED PLACEMENT
 detailed_placement
+spare_fix
+spare_report place $spare_kinds $spare_tie
 check_placement -verbose
 
 # RESULTS

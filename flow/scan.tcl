@@ -214,6 +214,7 @@ proc scan_trace {chain} {
 }
 
 # Buffers and inverters that drove scan inputs alone are left without loads.
+# Spares have no loads either and stay.
 proc scan_drop_idle {} {
   set block [ord::get_db_block]
   set removed 0
@@ -221,7 +222,7 @@ proc scan_drop_idle {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -27,6 +27,22 @@ set scan_late_weight 1.0 ;# um per ps, see scan_order_by_leaf
 # PLACEMENT
 set place_density 0.60
 
+# SPARES
+set spare_pitch 22 ;# um between group centres
+set spare_reach 4 ;# um of row on either side of a centre
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_kinds {
+  INVx2_ASAP7_75t_R 3
+  NAND2x1_ASAP7_75t_R 4
+  NOR2x1_ASAP7_75t_R 4
+  AO21x1_ASAP7_75t_R 4
+  OA21x2_ASAP7_75t_R 3
+  XOR2x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 2
+  BUFx4_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_L 2
+}
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -8,12 +8,14 @@ THRESHOLDS = ["L", "R", "SL"]
 THRESHOLD = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 BUFFER = r"^(BUF|INV|CKINV|HB)"
 SYNTHESIZED = r"^_\d+_$|[.\[$]"
+SPARE = r"^spare_\d+_([a-z0-9]+)"
 
 # A component takes the first class whose name and master patterns both match.
 RULES = [
     ("fill", r"^FILLER_", r"^(FILLER|DECAP)"),
     ("taps", r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_", r"^TAPCELL"),
     ("memories", r"", r"^fake(ram|regfile)"),
+    ("spares", SPARE, r""),
     ("tie", r"", r"^TIE(HI|LO)"),
     ("clock_tree", r"^(clkbuf_|clkload|memory_clock)", BUFFER),
     ("hold", r"^hold\d+$", BUFFER),
@@ -27,7 +29,7 @@ RULES = [
 RULES = [(key, re.compile(name), re.compile(master)) for key, name, master in RULES]
 RULES_BY_MASTER = {}
 
-STANDARD = ["flops", "gates", "logic", "clock_tree", "hold", "repair", "rebuffer", "ports", "tie"]
+STANDARD = ["flops", "gates", "logic", "clock_tree", "hold", "repair", "rebuffer", "ports", "tie", "spares"]
 APART = ["taps", "fill", "memories"]
 LABELS = {
     "flops": "synthesized logic, scan flops",
@@ -39,6 +41,7 @@ LABELS = {
     "rebuffer": "timing-driven placement buffers",
     "ports": "port buffers",
     "tie": "tie cells",
+    "spares": "spare cells and their ties",
     "standard": "standard cells, total",
     "taps": "taps",
     "fill": "fill",
@@ -195,6 +198,15 @@ def tally(components, sizes, source):
     return totals, slvt, sorted(unmatched)
 
 
+def spare_kinds(components):
+    kinds = {}
+    for name, (master, _) in components.items():
+        match = re.match(SPARE, name.replace("\\", ""))
+        if match:
+            kinds.setdefault(match.group(1), [master, 0])[1] += 1
+    return kinds
+
+
 def shares(totals, slvt):
     cells, area = totals["standard"]
     hold = 100.0 * totals["hold"][1] / area if area else 0.0
@@ -251,7 +263,8 @@ def main():
 
     try:
         sizes = read_sizes()
-        layout, layout_slvt, unmatched = tally(read_components(options.def_path), sizes, options.def_path)
+        components = read_components(options.def_path)
+        layout, layout_slvt, unmatched = tally(components, sizes, options.def_path)
         synthesis = None
         if options.netlist:
             synthesis, synthesis_slvt, missed = tally(read_netlist(options.netlist), sizes, options.netlist)
@@ -263,6 +276,13 @@ def main():
     for line in table(layout, synthesis, options.style):
         print(line)
     print()
+
+    kinds = spare_kinds(components)
+    if kinds:
+        rows = [[kind, master, count] for kind, (master, count) in sorted(kinds.items())]
+        for line in render(["spare kind", "master", "cells"], rows, options.style):
+            print(line)
+        print()
 
     hold, low = shares(layout, layout_slvt)
     print(f"hold buffers: {hold:.1f}% of standard-cell area (taps and fill excluded)")
