@@ -6,18 +6,23 @@ file mkdir $out
 
 read_db $build/route/hpe.odb
 source flow/kit.tcl
+source flow/spares.tcl
 source tools/layout_options.tcl
 set clock_tree_built 1
 set scan_en_free 1
-read_sdc constraints/hpe_func.sdc
-read_sdc eco/hpe_b0.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# The first revision's own extraction. Its hold slack lies within about 1 ps
-# of the sign-off extraction's, and its setup slack up to 10 ps below it.
-read_spef $build/route/hpe.spef
+# The first revision's extraction, read for each corner. It comes before the
+# constraints, which take the port budgets' reference from the clock arrivals
+# at the port registers, as sign-off reads them. Read the other way round,
+# the ingress inputs' hold came out 4 ps above sign-off's.
+foreach corner $kit_corners {
+  read_spef -corner $corner $build/route/hpe.spef
+}
+read_sdc constraints/hpe_func.sdc
+read_sdc eco/hpe_b0.sdc
 
 # MARGIN COUNTS
 # Nets with a pin over the 100 ps limit, and hold ends that miss the 10 ps
@@ -138,23 +143,10 @@ close $channel
 # FILL
 filler_placement $filler_cells
 global_connect
+spare_report b0 $spare_kinds $spare_tie
 check_placement -verbose
 
 # RESULTS
 write_db $out/hpe.odb
 write_def $out/hpe.def
 write_verilog -remove_cells $filler_cells $out/hpe.v
-
-# EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/hpe.spef
-read_spef $out/hpe.spef
-
-# REPORTS
-margin_counts after
-report_design_area
-foreach scene {slow fast} {
-  report_checks -path_delay min -scenes $scene -group_path_count 5 > $out/hold_$scene.txt
-}
-report_checks -path_delay max -scenes slow -path_group clk -group_path_count 5 -format full_clock_expanded > $out/setup_clk.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt

@@ -3,6 +3,8 @@ set build $::env(BUILD_DIR)
 
 read_db $build/cts/hpe.odb
 source flow/kit.tcl
+source flow/spares.tcl
+source flow/extract.tcl
 source tools/layout_options.tcl
 set_dont_use {ICG*DC_ASAP7*}
 set clock_tree_built 1
@@ -109,6 +111,7 @@ check_antennas -report_file $build/route/antenna.txt
 # they can break spacing to the M1 wires beside them.
 filler_placement $filler_cells
 global_connect
+spare_report route $spare_kinds $spare_tie
 check_placement -verbose
 
 # RESULTS
@@ -119,9 +122,9 @@ write_def $build/route/hpe.def
 write_verilog -remove_cells $filler_cells $build/route/hpe.v
 
 # EXTRACTION
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/hpe.spef
-read_spef $build/route/hpe.spef
+# For this stage's own reports. The hand-off parasitics come from the DEF
+# (flow/extract_def.tcl).
+extract_routed $build/route/flow.spef
 
 # REPORTS
 report_design_area
