@@ -8,8 +8,8 @@ TEST ?= workload
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
-  equivalence equivalence-placed equivalence-routed equivalence-b0 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad pictures-route b0-picture worst-paths sim versions model bench mutants early check-slvt check-slvt-bad \
+.PHONY: m1-vias m1-vias-bad extraction-agreement extraction-agreement-before b1-picture bench-b1 b1 b1-gds b1-views b1-src b1-synth b1-sim b1-bench-on-a0 spare-reach spare-reach-bad spares-picture synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
+  equivalence equivalence-placed equivalence-routed equivalence-b0 equivalence-b1 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad pictures-route b0-picture worst-paths sim versions model bench mutants early check-slvt check-slvt-bad \
  reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad clock-report clock-report-bad check-route check-route-bad power-sources FORCE
 
 # STAGES
@@ -19,14 +19,14 @@ place: $(BUILD)/place/hpe.odb
 cts: $(BUILD)/cts/hpe.odb
 route: $(BUILD)/route/hpe.odb
 
-# Whole sign-off runs of both revisions and the own scripts, from the GDS and
-# the views. SIGNOFF_FLAGS takes --record, which writes the figures to
+# Whole sign-off runs of the three revisions and the own scripts, from the
+# GDS and the views. SIGNOFF_FLAGS takes --record, which writes the figures to
 # runs/signoff.csv, and --release, which applies the release bars. The
 # sign-off runs may take more jobs (SIGNOFF_JOBS) than the layout's threads.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: gds views b0-gds b0-views
+signoff: gds views b0-gds b0-views b1-gds b1-views b1-synth
 	bash scripts/signoff.sh $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # CONTENT STAMPS
@@ -44,9 +44,9 @@ SYNTH_COMMAND := $(shell printf '%s' '$(value synthesize)' | sha256sum | cut -c1
 LAYOUT_COMMAND := $(shell printf '%s' '$(value layout)' | sha256sum | cut -c1-16)
 
 FLOOR_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl
-PLACE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/place.tcl flow/pins.tcl
-CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/cts.tcl
-ROUTE_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/route.tcl
+PLACE_SCRIPTS = flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl flow/pins.tcl
+CTS_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/scan.tcl flow/spares.tcl flow/cts.tcl
+ROUTE_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/spares.tcl flow/extract.tcl flow/extract_def.tcl flow/route.tcl
 
 $(BUILD)/synth/inputs.sha: FORCE
 	$(call stamp,$(RTL) constraints/hpe_func.sdc tools/synth.tcl,NUM_CORES=$(NUM_CORES) $(SYNTH_COMMAND))
@@ -75,8 +75,13 @@ $(BUILD)/cts/hpe.odb: $(BUILD)/cts/inputs.sha
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/hpe.odb FORCE
 	$(call stamp,$< constraints/hpe_func.sdc $(ROUTE_SCRIPTS),$(LAYOUT_COMMAND))
 
+# The routed DEF's parasitics, from OpenROAD's extraction as sign-off makes
+# it, for the views, the change orders and the own timing scripts
+EXTRACT = openroad -no_splash -no_init -threads 1 -exit flow/extract_def.tcl
+
 $(BUILD)/route/hpe.odb: $(BUILD)/route/inputs.sha
 	$(call layout,route)
+	EXTRACT_DEF=$(BUILD)/route/hpe.def EXTRACT_SPEF=$(BUILD)/route/hpe.spef $(EXTRACT) > $(BUILD)/route/extract.log 2>&1
 
 # GDS
 # The routed DEF is streamed in KLayout with the kit's layer map and cell
@@ -118,7 +123,7 @@ $(BUILD)/views/hpe.spef: $(BUILD)/views/inputs.sha
 # SECOND REVISION
 # The hold and slew change order on the first revision's routed database
 # (eco/b0.tcl), with its own GDS, views and netlist under $(BUILD)/b0.
-B0_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl eco/settings.tcl eco/b0.tcl eco/hpe_b0.sdc
+B0_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/spares.tcl flow/extract_def.tcl eco/margins.tcl eco/settings.tcl eco/b0.tcl eco/hpe_b0.sdc
 
 b0: $(BUILD)/b0/hpe.odb
 b0-gds: $(BUILD)/b0/hpe.gds
@@ -129,7 +134,10 @@ $(BUILD)/b0/inputs.sha: $(BUILD)/route/hpe.odb FORCE
 
 $(BUILD)/b0/hpe.odb: $(BUILD)/b0/inputs.sha
 	$(call layout_script,eco/b0.tcl,$(BUILD)/b0/b0.log)
-	grep "^b0" $(BUILD)/b0/b0.log
+	EXTRACT_DEF=$(BUILD)/b0/hpe.def EXTRACT_SPEF=$(BUILD)/b0/hpe.spef $(EXTRACT) > $(BUILD)/b0/extract.log 2>&1
+	MARGINS_DB=$(BUILD)/b0/hpe.odb MARGINS_SPEF=$(BUILD)/b0/hpe.spef MARGINS_LABEL=b0 MARGINS_OUT=$(BUILD)/b0 \
+	  $(call layout_script,eco/margins.tcl,$(BUILD)/b0/margins.log)
+	grep -h "^b0" $(BUILD)/b0/b0.log $(BUILD)/b0/margins.log
 
 $(BUILD)/b0/hpe.gds: $(BUILD)/b0/hpe.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd design=hpe -rd def_file=$(BUILD)/b0/hpe.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
@@ -142,6 +150,91 @@ $(BUILD)/b0/views/hpe.spef: $(BUILD)/b0/views/inputs.sha
 	VIEW_REVISION=b0 VIEW_CORNER=none $(call layout_script,flow/views.tcl,$(@D)/logs/views_none.log)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_REVISION=b0 VIEW_CORNER=$(corner) $(call layout_script,flow/views.tcl,$(@D)/logs/views_$(corner).log) && ) true
 	cp $(BUILD)/b0/hpe.spef $@
+
+# THIRD REVISION
+# A change of function in metal on the second revision's routed database.
+# The RTL, bench and model stay as they are, and B1's differences are
+# patches that are applied to copies under $(B1_SRC), which
+# eco/hpe_b1_design.json names.
+B1_SRC = $(BUILD)/b1/src
+B1_RTL = $(patsubst rtl/%,$(B1_SRC)/rtl/%,$(RTL))
+B1_BENCH = $(patsubst %,$(B1_SRC)/%,$(BENCH))
+
+b1-src: $(B1_SRC)/inputs.sha
+
+$(B1_SRC)/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(BENCH) eco/b1_rtl.patch eco/b1_bench.patch)
+	rm -rf $(B1_SRC)/rtl $(B1_SRC)/tb $(B1_SRC)/model
+	cp -r rtl tb model $(B1_SRC)/
+	patch -s -p1 -d $(B1_SRC) < eco/b1_rtl.patch
+	patch -s -p1 -d $(B1_SRC) < eco/b1_bench.patch
+
+# B1's patched RTL, synthesized as the first revision's is, for the
+# equivalence of its change order
+B1_SYNTH_COMMAND := $(shell printf '%s' '$(value synthesize_files)' | sha256sum | cut -c1-16)
+
+b1-synth: $(BUILD)/b1/synth/hpe.v
+
+$(BUILD)/b1/synth/inputs.sha: $(B1_SRC)/inputs.sha FORCE
+	$(call stamp,$(B1_RTL) constraints/hpe_func.sdc tools/synth.tcl,NUM_CORES=$(NUM_CORES) $(B1_SYNTH_COMMAND))
+
+$(BUILD)/b1/synth/hpe.v: $(BUILD)/b1/synth/inputs.sha
+	$(call synthesize_files,$(@D),$(B1_RTL))
+
+# The change order on the second revision's routed database (eco/b1.tcl),
+# with its own GDS, views and netlist under $(BUILD)/b1
+B1_SCRIPTS = tools/layout_options.tcl flow/settings.tcl flow/kit.tcl flow/spares.tcl \
+  eco/b1_settings.tcl eco/b1_patch.tcl eco/b1.tcl eco/b1_route.tcl eco/b1_wires.py eco/b1_final.tcl \
+  flow/extract_def.tcl eco/margins.tcl eco/hpe_b0.sdc
+
+b1: $(BUILD)/b1/hpe.odb
+b1-gds: $(BUILD)/b1/hpe.gds
+b1-views: $(BUILD)/b1/views/hpe.spef
+
+$(BUILD)/b1/inputs.sha: $(BUILD)/b0/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/b0/hpe.spef constraints/hpe_func.sdc $(B1_SCRIPTS),$(LAYOUT_COMMAND))
+
+# The order connects the spares and writes the patched layout. A scratch
+# session routes the changed nets with every other wire held, and their
+# routes are spliced into the patched layout, which OpenROAD extracts and a
+# last session times.
+B1_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+$(BUILD)/b1/hpe.odb: $(BUILD)/b1/inputs.sha
+	$(call layout_script,eco/b1.tcl,$(BUILD)/b1/b1.log)
+	python3 eco/b1_wires.py hold $(BUILD)/b1/patched.def $(BUILD)/b1/reroute.txt $(BUILD)/b1/branches.tsv \
+	  $(B1_TECH_LEF) $(BUILD)/b1/scratch.def
+	$(call layout_script,eco/b1_route.tcl,$(BUILD)/b1/route.log)
+	python3 eco/b1_wires.py splice $(BUILD)/b1/patched.def $(BUILD)/b1/scratch_routed.def $(BUILD)/b1/branches.tsv \
+	  $(BUILD)/b1/hpe.def
+	$(call layout_script,eco/b1_final.tcl,$(BUILD)/b1/final.log)
+	EXTRACT_DEF=$(BUILD)/b1/hpe.def EXTRACT_SPEF=$(BUILD)/b1/hpe.spef $(EXTRACT) > $(BUILD)/b1/extract.log 2>&1
+	MARGINS_DB=$(BUILD)/b1/hpe.odb MARGINS_SPEF=$(BUILD)/b1/hpe.spef MARGINS_LABEL=b1 MARGINS_OUT=$(BUILD)/b1 \
+	  $(call layout_script,eco/margins.tcl,$(BUILD)/b1/margins.log)
+	grep -h "^b1" $(BUILD)/b1/b1.log $(BUILD)/b1/route.log $(BUILD)/b1/margins.log | grep -v "^b1: net "
+
+$(BUILD)/b1/hpe.gds: $(BUILD)/b1/hpe.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=hpe -rd def_file=$(BUILD)/b1/hpe.def -rd gds_file=$@ > $(@D)/gds.log 2>&1
+
+$(BUILD)/b1/views/inputs.sha: $(BUILD)/b1/hpe.odb FORCE
+	$(call stamp,$< $(BUILD)/b1/hpe.spef eco/hpe_b0.sdc constraints/hpe_func.sdc $(VIEWS_SCRIPTS),$(LAYOUT_COMMAND))
+
+$(BUILD)/b1/views/hpe.spef: $(BUILD)/b1/views/inputs.sha
+	mkdir -p $(@D)/logs
+	VIEW_REVISION=b1 VIEW_CORNER=none $(call layout_script,flow/views.tcl,$(@D)/logs/views_none.log)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_REVISION=b1 VIEW_CORNER=$(corner) $(call layout_script,flow/views.tcl,$(@D)/logs/views_$(corner).log) && ) true
+	cp $(BUILD)/b1/hpe.spef $@
+
+b1-sim: $(B1_SRC)/inputs.sha
+	mkdir -p $(BUILD)/b1/sim
+	printf '%s\n' $(B1_RTL) $(MODELS) $(B1_BENCH) > $(BUILD)/b1/sim/files.f
+	$(call simulate,$(BUILD)/b1/sim/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/b1/sim/$(TEST).log)
+
+# B1's bench on the first revision's RTL, where its new cases must fail
+b1-bench-on-a0: $(B1_SRC)/inputs.sha
+	mkdir -p $(BUILD)/b1/sim_a0
+	printf '%s\n' $(RTL) $(MODELS) $(B1_BENCH) > $(BUILD)/b1/sim_a0/files.f
+	$(call simulate,$(BUILD)/b1/sim_a0/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/b1/sim_a0/$(TEST).log)
 
 # PICTURES
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
@@ -164,11 +257,25 @@ pictures-route: $(BUILD)/route/hpe.odb
 	  $(OPENROAD_GUI) flow/pictures.tcl >> $(BUILD)/pictures_route.log 2>&1
 	for picture in layout congestion clock_tree; do convert $(BUILD)/$$picture.png -resize 900x -colors 32 PNG8:$(BUILD)/$$picture.png; done
 
+spares-picture: $(BUILD)/route/hpe.odb
+	PICTURE_KIND=spares PICTURE_DEF=$(BUILD)/route/hpe.def PICTURE_STEM=$(abspath $(BUILD))/spares \
+	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/pictures_spares.log 2>&1
+	convert $(BUILD)/spares.png -resize 900x -colors 32 PNG8:$(BUILD)/spares.png
+
 b0-picture: $(BUILD)/b0/hpe.odb
 	python3 scripts/changed_cells.py $(BUILD)/route/hpe.def $(BUILD)/b0/hpe.def $(BUILD)/b0/changed.rpt
 	PICTURE_KIND=changes PICTURE_DEF=$(BUILD)/b0/hpe.def PICTURE_MARKERS=$(abspath $(BUILD))/b0/changed.rpt \
 	  PICTURE_STEM=$(abspath $(BUILD))/b0/changes $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/b0/pictures.log 2>&1
 	convert $(BUILD)/b0/changes.png -resize 900x -colors 32 PNG8:$(BUILD)/b0/changes.png
+
+# The nets that B1's order routes again and the spares that it uses
+b1-picture: $(BUILD)/b1/hpe.odb
+	cut -f1 $(BUILD)/b1/branches.tsv | cat $(BUILD)/b1/reroute.txt - | sed '/^$$/d' > $(BUILD)/b1/picture_nets.txt
+	sed -n 's/^b1: spare \([^ ]*\) (.*) is \(.*\)$$/\2/p' $(BUILD)/b1/b1.log > $(BUILD)/b1/picture_insts.txt
+	PICTURE_KIND=nets PICTURE_DEF=$(BUILD)/b1/hpe.def PICTURE_NETS=$(abspath $(BUILD))/b1/picture_nets.txt \
+	  PICTURE_INSTS=$(abspath $(BUILD))/b1/picture_insts.txt PICTURE_STEM=$(abspath $(BUILD))/b1/changes \
+	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/b1/pictures.log 2>&1
+	convert $(BUILD)/b1/changes.png -resize 900x -colors 32 PNG8:$(BUILD)/b1/changes.png
 
 # WORST PATHS
 # Five worst setup ends at SS in func, five worst hold ends at FF in each
@@ -225,6 +332,18 @@ equivalence-b0: $(BUILD)/b0/hpe.odb
 	mkdir -p $(BUILD)/equivalence_b0
 	python3 scripts/drop_scan_outputs.py $(BUILD)/b0/hpe.v $(BUILD)/equivalence_b0/net.v
 	$(call equivalence,$(realpath $(BUILD))/equivalence_b0/work,$(abspath $(BUILD)/equivalence_b0/net.v),$(abspath $(BUILD)/synth/hints),--remove-port scan_out)
+
+# The third revision's netlist against its patched RTL, with the hints of
+# that RTL's synthesis. The checker pairs registers by the nets that they
+# drive, and the patched RTL's synthesis numbers its nets apart from the
+# first one's, whose names the netlist keeps, so the netlist's register
+# outputs take the patched synthesis's names first.
+equivalence-b1: $(BUILD)/b1/hpe.odb $(BUILD)/b1/synth/hpe.v
+	mkdir -p $(BUILD)/equivalence_b1
+	python3 scripts/drop_scan_outputs.py $(BUILD)/b1/hpe.v $(BUILD)/equivalence_b1/scan_free.v
+	python3 scripts/match_register_nets.py $(BUILD)/b1/synth/hpe.v $(BUILD)/equivalence_b1/scan_free.v \
+	  $(BUILD)/equivalence_b1/net.v
+	$(call equivalence,$(realpath $(BUILD))/equivalence_b1/work,$(abspath $(BUILD)/equivalence_b1/net.v),$(abspath $(BUILD)/b1/synth/hints),--remove-port scan_out,$(B1_RTL))
 
 equivalence-routed: $(BUILD)/route/hpe.odb
 	mkdir -p $(BUILD)/equivalence_routed
@@ -289,6 +408,10 @@ model:
 # SIGN-OFF GROUPS FOR CI
 bench:
 	signoff run signoff/hpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+# B1's bench on its patched RTL and bench
+bench-b1: $(B1_SRC)/inputs.sha
+	signoff run signoff/hpe_b1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_b1
 
 early: $(BUILD)/place/hpe.odb
 	signoff run signoff/hpe.toml --early $(BUILD)/place/hpe.def --out build/signoff/early
@@ -358,6 +481,64 @@ cell-classes: $(BUILD)/route/hpe.odb
 cell-classes-bad:
 	@! python3 scripts/cell_classes.py tests/cases/cell_classes_bad.def
 	@python3 scripts/cell_classes.py tests/cases/cell_classes_bad.def | grep -q "^FAIL cell classes: no class for spare_buffer_1 (BUFx2_ASAP7_75t_R)"
+
+# SPARE REACH
+# Every standard cell of the routed database within 25 um of a whole spare
+# group, and a cell 52 um from the only group of a small case must fail.
+spare-reach: $(BUILD)/route/hpe.odb
+	python3 scripts/spare_reach.py $(BUILD)/route/hpe.def --max 25
+
+spare-reach-bad:
+	@! python3 scripts/spare_reach.py tests/cases/spare_reach_bad.def --max 25 > $(BUILD)/spare_reach_bad.log
+	@grep -q "^FAIL spare reach: .* is 51.6 um from the nearest whole group, limit 25 um" $(BUILD)/spare_reach_bad.log
+	@grep "^FAIL" $(BUILD)/spare_reach_bad.log
+
+# M1 MASK
+# Every M1-M2 via that the third revision adds or removes lies inside its
+# net's pin shapes on M1, so the M1 mask is unchanged. A via that reaches
+# past its pin in a small case must fail.
+m1-vias: $(BUILD)/b1/hpe.odb
+	python3 scripts/m1_vias.py $(BUILD)/b0/hpe.def $(BUILD)/b1/hpe.def
+
+m1-vias-bad:
+	@mkdir -p $(BUILD)
+	@! python3 scripts/m1_vias.py tests/cases/m1_vias_start.def tests/cases/m1_vias_final.def > $(BUILD)/m1_vias_bad.log
+	@grep -q "^m1 vias: 2 added and 0 removed" $(BUILD)/m1_vias_bad.log
+	@test "$$(grep -c '^FAIL m1 vias: n1: added VIA12 at (10.060, 10.135) reaches past' $(BUILD)/m1_vias_bad.log)" -eq 1
+	@grep -q '^FAIL m1 vias: 1 signal routing parts added or removed on V6' $(BUILD)/m1_vias_bad.log
+	@grep -q '^FAIL m1 vias: 1 signal routing parts added or removed on M7' $(BUILD)/m1_vias_bad.log
+	@grep "^FAIL" $(BUILD)/m1_vias_bad.log
+
+# EXTRACTION AGREEMENT
+# Hold at FF behind the cells that an order adds (B0) or the spares that it
+# uses (B1), on the order's own extraction against a whole sign-off run's,
+# within 1 ps. It needs the sign-off run's parasitics.
+AGREE_RUN ?= build/signoff
+AGREE = AGREE_LIMIT=1.0 AGREE_SDC=constraints/hpe_func.sdc,eco/hpe_b0.sdc
+
+extraction-agreement:
+	mkdir -p $(BUILD)/agreement
+	$(AGREE) AGREE_DB=$(BUILD)/b0/hpe.odb AGREE_START_DEF=$(BUILD)/route/hpe.def AGREE_OWN=$(BUILD)/b0/hpe.spef \
+	  AGREE_REFERENCE=$(AGREE_RUN)/hpe_b0/parasitics/SS.spef AGREE_OUT=$(BUILD)/agreement/b0.tsv \
+	  $(call layout_script,scripts/extraction_agreement.tcl,$(BUILD)/agreement/b0.log) \
+	  || { grep "^FAIL" $(BUILD)/agreement/b0.log; false; }
+	$(AGREE) AGREE_DB=$(BUILD)/b1/hpe.odb AGREE_START_DEF=$(BUILD)/b0/hpe.def AGREE_OWN=$(BUILD)/b1/hpe.spef \
+	  AGREE_REFERENCE=$(AGREE_RUN)/hpe_b1/parasitics/SS.spef AGREE_OUT=$(BUILD)/agreement/b1.tsv AGREE_CELLS=spares \
+	  $(call layout_script,scripts/extraction_agreement.tcl,$(BUILD)/agreement/b1.log) \
+	  || { grep "^FAIL" $(BUILD)/agreement/b1.log; false; }
+	grep -h "^extraction agreement\|^PASS" $(BUILD)/agreement/b0.log $(BUILD)/agreement/b1.log
+
+# Before: the router's own extraction of B0, which the orders read up to
+# release 1.1, misses the 1 ps limit against sign-off's. The agreement
+# script must fail on it.
+extraction-agreement-before:
+	mkdir -p $(BUILD)/agreement
+	EXTRACT_DB=$(BUILD)/b0/hpe.odb EXTRACT_SPEF=$(abspath $(BUILD))/agreement/b0_router.spef \
+	  $(call layout_script,scripts/extract_router.tcl,$(BUILD)/agreement/b0_router_extract.log)
+	! $(AGREE) AGREE_DB=$(BUILD)/b0/hpe.odb AGREE_START_DEF=$(BUILD)/route/hpe.def AGREE_OWN=$(BUILD)/agreement/b0_router.spef \
+	  AGREE_REFERENCE=$(AGREE_RUN)/hpe_b0/parasitics/SS.spef AGREE_OUT=$(BUILD)/agreement/b0_router.tsv \
+	  $(call layout_script,scripts/extraction_agreement.tcl,$(BUILD)/agreement/b0_router.log)
+	grep -h "^extraction agreement\|^FAIL extraction agreement" $(BUILD)/agreement/b0_router.log
 
 # Cells that the second revision adds, resizes and moves, by type, with its
 # hold-buffer and SLVT shares, against the limits of the change order

@@ -52,6 +52,50 @@ if {$::env(PICTURE_KIND) eq "clock"} {
   }
 }
 
+# SPARES
+# Spare gates and their ties in one colour, spare flops in another, over the
+# macros and pins.
+if {$::env(PICTURE_KIND) eq "spares"} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] [expr {[string match SDF* [[$inst getMaster] getName]] ? 5 : 0}]
+    }
+  }
+}
+
+# CHANGED NETS
+# The nets that a metal-only change order routes again, with their wires,
+# and the spares that it uses, over the macros and pins. PICTURE_NETS and
+# PICTURE_INSTS name files with one name a line.
+if {$::env(PICTURE_KIND) eq "nets"} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  foreach {variable kind} {PICTURE_NETS net PICTURE_INSTS inst} {
+    set channel [open $::env($variable)]
+    set names [split [string trim [read $channel]] \n]
+    close $channel
+    if {![llength $names]} {
+      error "pictures: $::env($variable) names no $kind"
+    }
+    foreach name $names {
+      if {$kind eq "net"} {
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+          error "pictures: no net $name"
+        }
+        gui::highlight_net $name 0
+      } else {
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+          error "pictures: no instance $name"
+        }
+        gui::highlight_inst $name 2
+      }
+    }
+  }
+}
+
 # VIEW
 # The supply grid is left out, so that macros, pins, keep-outs and cells stay
 # readable. An image needs an area when the view has no window, and the pin

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 
 # REVISION
 # The first revision's views come from the routed database. VIEW_REVISION=b0
-# takes the second revision's database, extraction and constraints instead.
+# or b1 takes that revision's database, extraction and constraints instead.
 set revision [expr {[info exists ::env(VIEW_REVISION)] ? $::env(VIEW_REVISION) : "a0"}]
 switch $revision {
   a0 {
@@ -18,8 +18,14 @@ switch $revision {
     set constraints [list constraints/hpe_func.sdc eco/hpe_b0.sdc]
     set views $build/b0/views
   }
+  b1 {
+    set database $build/b1/hpe.odb
+    set spef $build/b1/hpe.spef
+    set constraints [list constraints/hpe_func.sdc eco/hpe_b0.sdc]
+    set views $build/b1/views
+  }
   default {
-    error "views: VIEW_REVISION is '$revision', not a0 or b0"
+    error "views: VIEW_REVISION is '$revision', not a0, b0 or b1"
   }
 }
 

@@ -18,6 +18,8 @@ def classify(name, cell, activity):
             raise SystemExit(f"power_classes: no activity at {name}.A")
         part = "free-running" if toggles >= 1.0e9 else "gated"
         return f"clock tree, {part}, {size}"
+    if name.startswith("spare_"):
+        return "spares, flops" if cell.startswith("SDF") else "spares, gates and ties"
     if cell.startswith("ICG"):
         return "clock gates"
     if cell.startswith(("SDF", "DFF")):
