@@ -24,6 +24,7 @@ step() {
 # The bench, its coverage and mutants run beside the flow, on four threads.
 (
   step bench make bench THREADS=4
+  step bench-b1 make bench-b1 THREADS=4
   step reset-x make reset-x THREADS=4
   step num-cores make num-cores
   step flow-table-tests make flow-table-tests THREADS=4
@@ -43,6 +44,8 @@ step check-slvt-bad make check-slvt-bad
 step scan-shift make scan-shift THREADS=$threads
 step scan-shift-bad make scan-shift-bad THREADS=$threads
 step cell-classes-bad make cell-classes-bad
+step spare-reach make spare-reach
+step spare-reach-bad make spare-reach-bad
 
 # SECOND REVISION
 # The hold and slew change order on the routed database, its limits and its
@@ -51,6 +54,15 @@ step b0 make b0 THREADS=$threads
 step eco-report make eco-report
 step eco-report-bad make eco-report-bad
 step equivalence-b0 make equivalence-b0 THREADS=$threads
+
+# THIRD REVISION
+# The metal-only change of function on the second revision, its masks and
+# its equivalence to its patched RTL
+step b1 make b1 THREADS=$threads
+step m1-vias make m1-vias
+step scan-shift-b1 make scan-shift NETLIST=build/hpe/b1/hpe.v SCAN_SHIFT=build/hpe/scan_shift_b1 THREADS=$threads
+step m1-vias-bad make m1-vias-bad
+step equivalence-b1 make equivalence-b1 THREADS=$threads
 
 wait $function_group
 
