@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work. Each
 finding below is given with the case that fails, the fix now in the
 specification, and the test or run that covers it. DR-13 to DR-16 came from a
 second reading of the plan. DR-17 came from the first global route, and the
-floorplan that answers it was reviewed again (DR-18 on).
+floorplan that answers it was reviewed again (DR-18 to DR-21). DR-22 to
+DR-26 came from the review of release 1.2's plan: spare cells in the first
+revision and B1, a metal-only change of function on the second.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +219,59 @@ floorplan that answers it was reviewed again (DR-18 on).
      - The plan derives it: 38.4 um under the banks and 36.5 um under the
        core memories at the frozen outline.
      - Floorplan report.
+   * - DR-22
+     - The scan stage's clean-up destroys every buffer and inverter whose
+       output has no load, after the chains are restitched at the tree
+       stage, so spare buffers and inverters placed after global placement
+       would be gone before routing.
+     - high
+     - The clean-up skips spares, every spare and tie net is kept from
+       repair, and the spares are fixed in place after the first detailed
+       placement. Each stage counts the spares by kind and stops when one is
+       missing, resized, moved, untied or driving a net.
+     - The spare counts in the place, tree, route and B0 logs; the cell-class
+       report's spare table on the routed database.
+   * - DR-23
+     - Every bench run checks that ``INFO`` reads version 0x01, so a B1 that
+       reads 0x02 fails the bench, gate simulation, coverage and mutants.
+     - high
+     - B1's bench patch sets the version that the bench and the model expect
+       (0x02, or another with ``+version``).
+     - The whole bench on B1's RTL and netlist in its sign-off; the bench
+       with ``+version=1`` on the first revision's RTL, where the new cases
+       fail.
+   * - DR-24
+     - Sign-off's parasitics exist only after a whole sign-off run, while
+       ``make signoff`` and CI run the change orders before any, and a
+       repaired end has new nets. B0 of release 1.1 read +5.3 ps at FF on
+       its own extraction where sign-off read +0.7 ps.
+     - high
+     - Each order's routed DEF is extracted by OpenROAD itself, the
+       extraction that sign-off runs, with the kit's via resistances; the
+       order reads it for each corner on its own, and reads the constraints
+       after it, as sign-off does: the port budgets count from the clock
+       arrivals at the port registers, which the parasitics move.
+     - ``make extraction-agreement`` after the whole runs: hold at FF behind
+       every cell that B0 adds and every spare that B1 uses, within 1 ps of
+       sign-off's; ``make extraction-agreement-before``: the router's own
+       extraction, which the orders read up to 1.1, misses that limit; hold
+       at FF at least +2 ps past 10 ps in both sign-off runs.
+   * - DR-25
+     - A revision define in ``rtl/`` would change the frozen files, and with
+       them the synthesis stamp of A0 and B0.
+     - medium
+     - B1's RTL and bench differences are patches in ``eco/`` that make
+       applies to copies, which B1's design file names.
+     - The lock and design checks of A0's and B0's sign-off runs on the
+       frozen RTL and bench; B1's ``equiv`` and ``rtl`` on the patched copy.
+   * - DR-26
+     - The modifier reads a header's flags at its edit start and again as
+       its first beat leaves, over 40 cycles apart, so at full rate a header
+       is always between the two, and a write of ``SKIP_PARSE_ERR`` in that
+       time could skip the edit without setting ``EDIT_SKIP``.
+     - medium
+     - Each header takes the bit once, at offset 142 as its results enter
+       the result buffer, and each entry keeps its skip decision to the last
+       beat in a flop of its own.
+     - Bench run ``skip_parse``, case ``in_flight``: writes of the bit while
+       headers are in flight, each header checked against one value of it.

@@ -419,6 +419,23 @@ Checksum updates use the header's original words. For the L4 checksum with
 and a computed 0x0000 is sent as 0xFFFF. The edit is skipped (header sent
 unedited, ``EDIT_SKIP``) when the core ended with ``timeout`` or ``fault``.
 
+Skipping headers that failed to parse (B1)
+------------------------------------------
+
+Revision B1 adds ``CTRL.SKIP_PARSE_ERR`` (bit 1). A header takes the bit once,
+at offset 142, the cycle in which its results are written into the result
+buffer, and keeps that value to its last output beat. A header that took it at
+1 and whose parse ended with ``PARSE_SHORT`` or ``PARSE_CUT`` is sent
+unedited with ``EDIT_SKIP`` set, and ``EDIT_CUT`` clear. Its other flags and
+its software bits are as for any other header: ``OMETA`` of the core, or zero
+on ``timeout`` or ``fault``. A header that took the bit at 0 is handled as in
+A0 and B0. A write of ``CTRL`` while headers are in flight therefore changes
+only headers that reach offset 142 after the write.
+
+The bit is cleared by a ``clk`` reset, as ``CTRL.run`` is. A B1 in which the
+bit was never set behaves at every port in every cycle as A0 and B0, apart
+from the version in ``INFO``.
+
 out_meta
 --------
 
@@ -433,7 +450,8 @@ Bits     Name              Set when
 60       ``CORE_TIMEOUT``  the program had not ended at the deadline
 61       ``CORE_FAULT``    illegal instruction or bad access
 62       ``EDIT_CUT``      the edit program had not ended in 24 fetches
-63       ``EDIT_SKIP``     the header left unedited (bit 60, 61 or 62 set)
+63       ``EDIT_SKIP``     the header left unedited (bit 60, 61 or 62 set, or
+                           in B1 a parse error taken with ``SKIP_PARSE_ERR``)
 =======  ================  ===================================================
 
 Configuration ring
@@ -465,9 +483,11 @@ Configuration address map (byte addresses, 32-bit words):
 ===============  ===========  ====  =============================================
 Address          Name         Acc   Contents
 ===============  ===========  ====  =============================================
-0x0000           ``CTRL``     RW    [0] run
+0x0000           ``CTRL``     RW    [0] run, [1] ``SKIP_PARSE_ERR`` (B1 only;
+                                    reads 0 and ignores writes in A0 and B0)
 0x0004           ``STATUS``   RO    [0] drained (no header in flight), [1] run
-0x0008           ``INFO``     RO    [7:0] N, [15:8] 0x01 (version)
+0x0008           ``INFO``     RO    [7:0] N, [15:8] version: 0x01 in A0 and
+                                    B0, 0x02 in B1
 0x000C           ``HDR_IN``   RO    headers accepted since reset
 0x0010           ``HDR_OUT``  RO    headers sent since reset
 0x1000-0x13FF    parse graph  RW    entry *e* at 0x1000 + 8 *e*: low word,
