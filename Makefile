@@ -8,7 +8,7 @@ TEST ?= workload
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: m1-vias m1-vias-bad extraction-agreement extraction-agreement-before b1-picture bench-b1 b1 b1-gds b1-views b1-src b1-synth b1-sim b1-bench-on-a0 spare-reach spare-reach-bad spares-picture synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
+.PHONY: b1-cases-on-a0 b1-cases-on-a0-bad m1-vias m1-vias-bad extraction-agreement extraction-agreement-before b1-picture bench-b1 b1 b1-gds b1-views b1-src b1-synth b1-sim b1-bench-on-a0 spare-reach spare-reach-bad spares-picture synth floorplan place cts route gds views signoff pictures check-floorplan check-floorplan-bad \
   equivalence equivalence-placed equivalence-routed equivalence-b0 equivalence-b1 b0 b0-gds b0-views cell-classes cell-classes-bad eco-report eco-report-bad pictures-route b0-picture worst-paths sim versions model bench mutants early check-slvt check-slvt-bad \
  reset-x num-cores flow-table-tests ci scan-shift scan-shift-bad clock-report clock-report-bad check-route check-route-bad power-sources FORCE
 
@@ -160,14 +160,19 @@ B1_SRC = $(BUILD)/b1/src
 B1_RTL = $(patsubst rtl/%,$(B1_SRC)/rtl/%,$(RTL))
 B1_BENCH = $(patsubst %,$(B1_SRC)/%,$(BENCH))
 
-b1-src: $(B1_SRC)/inputs.sha
+b1-src: $(B1_SRC)/patched
 
+# The copies are made again only when the frozen files or the patches
+# change, so that runs beside each other read the same copies.
 $(B1_SRC)/inputs.sha: FORCE
 	$(call stamp,$(RTL) $(BENCH) eco/b1_rtl.patch eco/b1_bench.patch)
+
+$(B1_SRC)/patched: $(B1_SRC)/inputs.sha
 	rm -rf $(B1_SRC)/rtl $(B1_SRC)/tb $(B1_SRC)/model
 	cp -r rtl tb model $(B1_SRC)/
 	patch -s -p1 -d $(B1_SRC) < eco/b1_rtl.patch
 	patch -s -p1 -d $(B1_SRC) < eco/b1_bench.patch
+	touch $@
 
 # B1's patched RTL, synthesized as the first revision's is, for the
 # equivalence of its change order
@@ -175,7 +180,7 @@ B1_SYNTH_COMMAND := $(shell printf '%s' '$(value synthesize_files)' | sha256sum 
 
 b1-synth: $(BUILD)/b1/synth/hpe.v
 
-$(BUILD)/b1/synth/inputs.sha: $(B1_SRC)/inputs.sha FORCE
+$(BUILD)/b1/synth/inputs.sha: $(B1_SRC)/patched FORCE
 	$(call stamp,$(B1_RTL) constraints/hpe_func.sdc tools/synth.tcl,NUM_CORES=$(NUM_CORES) $(B1_SYNTH_COMMAND))
 
 $(BUILD)/b1/synth/hpe.v: $(BUILD)/b1/synth/inputs.sha
@@ -225,16 +230,41 @@ $(BUILD)/b1/views/hpe.spef: $(BUILD)/b1/views/inputs.sha
 	$(foreach corner,$(VIEW_CORNERS),VIEW_REVISION=b1 VIEW_CORNER=$(corner) $(call layout_script,flow/views.tcl,$(@D)/logs/views_$(corner).log) && ) true
 	cp $(BUILD)/b1/hpe.spef $@
 
-b1-sim: $(B1_SRC)/inputs.sha
+b1-sim: $(B1_SRC)/patched
 	mkdir -p $(BUILD)/b1/sim
 	printf '%s\n' $(B1_RTL) $(MODELS) $(B1_BENCH) > $(BUILD)/b1/sim/files.f
 	$(call simulate,$(BUILD)/b1/sim/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/b1/sim/$(TEST).log)
 
 # B1's bench on the first revision's RTL, where its new cases must fail
-b1-bench-on-a0: $(B1_SRC)/inputs.sha
+b1-bench-on-a0: $(B1_SRC)/patched
 	mkdir -p $(BUILD)/b1/sim_a0
 	printf '%s\n' $(RTL) $(MODELS) $(B1_BENCH) > $(BUILD)/b1/sim_a0/files.f
 	$(call simulate,$(BUILD)/b1/sim_a0/files.f,hpe_tb,$(SEED),+test=$(TEST),$(BUILD)/b1/sim_a0/$(TEST).log)
+
+# Each new case of B1's skip_parse run on the first revision's RTL, with the
+# version that it has (+version=1): every case must fail there, and the
+# failure that each reports is listed.
+# b1-cases-on-a0-bad runs them on B1's own RTL, where they pass, so the
+# check must fail.
+B1_CASES = version read_back parse_errors between_headers in_flight clk_reset
+CASES_RTL ?= $(RTL)
+CASES_VERSION ?= 1
+CASES_DIR ?= $(BUILD)/b1/cases_a0
+
+b1-cases-on-a0: $(B1_SRC)/patched
+	mkdir -p $(CASES_DIR)
+	printf '%s\n' $(CASES_RTL) $(MODELS) $(B1_BENCH) > $(CASES_DIR)/files.f
+	$(foreach case,$(B1_CASES),$(call simulate,$(CASES_DIR)/files.f,hpe_tb,1,+test=skip_parse +case=$(case) +version=$(CASES_VERSION),$(CASES_DIR)/$(case).log) ; ) true
+	@failed=0; for case in $(B1_CASES); do \
+	  if grep -q "BENCH PASS" $(CASES_DIR)/$$case.log || ! grep -q "FAIL\|ERROR\|Error" $(CASES_DIR)/$$case.log; then \
+	    echo "FAIL b1 cases on A0: $$case did not fail"; failed=1; \
+	  else echo "$$case fails: $$(grep -m1 "FAIL\|ERROR\|Error" $(CASES_DIR)/$$case.log)"; fi; \
+	done; test $$failed -eq 0 && echo "PASS b1 cases on A0: all $(words $(B1_CASES)) cases fail on A0's RTL"
+
+b1-cases-on-a0-bad: $(B1_SRC)/patched
+	! $(MAKE) --no-print-directory b1-cases-on-a0 CASES_RTL="$(B1_RTL)" CASES_VERSION=2 CASES_DIR=$(BUILD)/b1/cases_b1 > $(BUILD)/b1/cases_bad.log 2>&1
+	test "$$(grep -c '^FAIL b1 cases on A0: .* did not fail' $(BUILD)/b1/cases_bad.log)" -eq $(words $(B1_CASES))
+	grep "^FAIL" $(BUILD)/b1/cases_bad.log
 
 # PICTURES
 OPENROAD_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_settings -no_init
@@ -410,7 +440,7 @@ bench:
 	signoff run signoff/hpe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # B1's bench on its patched RTL and bench
-bench-b1: $(B1_SRC)/inputs.sha
+bench-b1: $(B1_SRC)/patched
 	signoff run signoff/hpe_b1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench_b1
 
 early: $(BUILD)/place/hpe.odb

@@ -25,6 +25,8 @@ step() {
 (
   step bench make bench THREADS=4
   step bench-b1 make bench-b1 THREADS=4
+  step b1-cases-on-a0 make b1-cases-on-a0 THREADS=4
+  step b1-cases-on-a0-bad make b1-cases-on-a0-bad THREADS=4
   step reset-x make reset-x THREADS=4
   step num-cores make num-cores
   step flow-table-tests make flow-table-tests THREADS=4
