@@ -414,9 +414,30 @@ for {set round 1} {$round <= 2} {incr round} {
 # here. A net that only gains pins keeps its wires: its new pins and the
 # existing pin nearest to them form a branch that is routed on its own. The
 # anchor's box is written with it: the via that reaches that pin now is left
-# out of the scratch layout, so that the branch can reach the pin too.
+# out of the scratch layout, so that the branch can reach the pin too
+# (eco/b1_settings.tcl).
+proc b1_wire_layers {net} {
+  set layers {}
+  if {[$net getWire] eq "NULL"} {
+    return $layers
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      foreach box [[$decoder getTechVia] getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      lappend layers [[$decoder getLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+set top_metal [string range [lindex [split $b1_signal_layers -] 1] 1 end]
 set reroute {}
 set branches {}
+set candidates {}
 dict for {name change} $touched {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -426,11 +447,14 @@ dict for {name change} $touched {
     continue
   }
   if {$change ne "gain"} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     lappend reroute $name
     continue
+  }
+  set upper 0
+  foreach layer [b1_wire_layers $net] {
+    if {[regexp {^[MV](\d+)$} $layer all level] && $level >= $top_metal && $layer ne "M$top_metal"} {
+      set upper 1
+    }
   }
   set pins [lsort -unique [dict get $gained $name]]
   set sx 0.0
@@ -461,7 +485,33 @@ dict for {name change} $touched {
   }
   set slash [string last / $anchor]
   set box [[[$block findInst [string range $anchor 0 [expr {$slash - 1}]]] findITerm [string range $anchor [expr {$slash + 1}] end]] getBBox]
-  lappend branches [list $name $anchor [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$pins]
+  lappend candidates [list $name $upper $anchor [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins]
+}
+# A branch's anchor must lie at least b1_anchor_gap from every other
+# anchor, since the scratch layout hides the wires at each anchor from the
+# other branches. A tapped net whose anchor is too near is routed again
+# whole, unless its wires reach above the change's layers.
+set gap [expr {round($b1_anchor_gap * [$block getDbUnitsPerMicron])}]
+foreach candidate $candidates {
+  lassign $candidate name upper anchor x1 y1 x2 y2 pins
+  set near 0
+  foreach other $candidates {
+    lassign $other other_name - - ox1 oy1 ox2 oy2
+    if {$other_name ne $name && $ox1 < $x2 + $gap && $x1 < $ox2 + $gap && $oy1 < $y2 + $gap && $y1 < $oy2 + $gap} {
+      set near 1
+    }
+  }
+  if {$near && !$upper} {
+    lappend reroute $name
+    continue
+  }
+  lappend branches [list $name $anchor $x1 $y1 $x2 $y2 {*}$pins]
+}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 set channel [open $out/reroute.txt w]
 puts $channel [join $reroute \n]

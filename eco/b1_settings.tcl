@@ -7,3 +7,17 @@
 set b1_signal_layers M2-M4
 set b1_buffer_reach 60 ;# um from a driver to a load before a spare buffer
 set b1_hold_margin 5 ;# ps past the 10 ps uncertainty, at FF
+
+# TAPPED NETS
+# A net that the change only taps keeps its wires and gains a branch from
+# its nearest pin, routed in the scratch layout with the wires at that pin
+# left out (eco/b1.tcl). Sign-off's routing check of the first such B1
+# found the branches' vias doubled on the anchor pins (7 cut shorts), so the
+# splice leaves out a branch's via where the net has the same via already;
+# and where two anchors were pins of one cell, a branch ran over the other
+# net's hidden wire (2 shorts, 3 end-of-line faults). So a tapped net whose
+# anchor lies within b1_anchor_gap of another's is routed again whole,
+# unless its wires reach above the change's layers. Routing every tapped net
+# whole took six nets' wires off M5 to M7, and removed an M1-M2 via that
+# reaches past its pin, which changes M1.
+set b1_anchor_gap 1.0 ;# um

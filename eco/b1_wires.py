@@ -292,6 +292,7 @@ def splice(patched, scratch_routed, branches_path, final):
         routes[name] = routing.strip()
     out = []
     spliced = 0
+    doubled = 0
     for entry in entries:
         name = net_name(entry)
         body = entry.rstrip()
@@ -304,8 +305,15 @@ def splice(patched, scratch_routed, branches_path, final):
             branch = routes.pop(f"{name}__branch", None)
             if branch is None:
                 raise WireError(f"no branch route for {name}")
+            # A via that the net has already at the same point (the one on
+            # the anchor pin, left out of the scratch layout) is not drawn
+            # twice: two cuts in one place read as a cut short.
+            held = {" ".join(part.split()) for part in re.split(r"\bNEW\b", body.partition("+ ROUTED")[2])}
+            parts = [" ".join(part.split()) for part in re.split(r"\bNEW\b", branch)]
+            kept = [part for part in parts if not (part in held and not part.endswith(")"))]
+            doubled += len(parts) - len(kept)
             joiner = "\n      NEW " if "+ ROUTED" in body else "\n      + ROUTED "
-            body = body[:-1].rstrip() + joiner + branch + " ;"
+            body = body[:-1].rstrip() + joiner + "\n      NEW ".join(kept) + " ;"
             spliced += 1
         out.append(body + "\n")
     if routes:
@@ -316,7 +324,7 @@ def splice(patched, scratch_routed, branches_path, final):
         handle.writelines(out)
         handle.write("END NETS\n")
         handle.writelines(tail)
-    print(f"splice: {spliced} nets take the scratch routes")
+    print(f"splice: {spliced} nets take the scratch routes, {doubled} vias already there left out")
 
 
 def main():
