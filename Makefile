@@ -301,10 +301,10 @@ b0-picture: $(BUILD)/b0/hpe.odb
 # The nets that B1's order routes again and the spares that it uses
 b1-picture: $(BUILD)/b1/hpe.odb
 	cut -f1 $(BUILD)/b1/branches.tsv | cat $(BUILD)/b1/reroute.txt - | sed '/^$$/d' > $(BUILD)/b1/picture_nets.txt
-	sed -n 's/^b1: spare \([^ ]*\) (.*) is \(.*\)$$/\2/p' $(BUILD)/b1/b1.log > $(BUILD)/b1/picture_insts.txt
+	sed -n 's/^b1: spare \([^ ]*\) (.*) is .*$$/\1/p' $(BUILD)/b1/b1.log > $(BUILD)/b1/picture_insts.txt
 	PICTURE_KIND=nets PICTURE_DEF=$(BUILD)/b1/hpe.def PICTURE_NETS=$(abspath $(BUILD))/b1/picture_nets.txt \
 	  PICTURE_INSTS=$(abspath $(BUILD))/b1/picture_insts.txt PICTURE_STEM=$(abspath $(BUILD))/b1/changes \
-	  $(OPENROAD_GUI) flow/pictures.tcl > $(BUILD)/b1/pictures.log 2>&1
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_settings -no_init flow/pictures.tcl > $(BUILD)/b1/pictures.log 2>&1
 	convert $(BUILD)/b1/changes.png -resize 900x -colors 32 PNG8:$(BUILD)/b1/changes.png
 
 # WORST PATHS

@@ -77,18 +77,22 @@ if {$::env(PICTURE_KIND) eq "nets"} {
     set channel [open $::env($variable)]
     set names [split [string trim [read $channel]] \n]
     close $channel
+    # In the viewer an error would leave the window open: print and exit.
     if {![llength $names]} {
-      error "pictures: $::env($variable) names no $kind"
+      puts "pictures: $::env($variable) names no $kind"
+      exit 1
     }
     foreach name $names {
       if {$kind eq "net"} {
         if {[[ord::get_db_block] findNet $name] eq "NULL"} {
-          error "pictures: no net $name"
+          puts "pictures: no net $name"
+          exit 1
         }
         gui::highlight_net $name 0
       } else {
         if {[[ord::get_db_block] findInst $name] eq "NULL"} {
-          error "pictures: no instance $name"
+          puts "pictures: no instance $name"
+          exit 1
         }
         gui::highlight_inst $name 2
       }
