@@ -231,9 +231,34 @@ and by the equivalence checker (``make equivalence-b0``), and its scan
 chains are flushed by the scan shift simulation (``make scan-shift
 NETLIST=build/hpe/b0/hpe.v``).
 
+Third revision
+--------------
+
+B1's RTL and bench are copies of the frozen ones with ``eco/b1_rtl.patch``
+and ``eco/b1_bench.patch`` applied (``make b1-src``). The bench patch makes
+the bench and model expect ``INFO`` version 0x02 (``+version=N`` sets
+another, DR-23), models ``CTRL.SKIP_PARSE_ERR`` with each header taking the
+bit as its results enter the result buffer, and adds the run
+``skip_parse`` (13,089 cycles) with six cases, one at a time with
+``+case=NAME``: the version, the bit read back, parse errors (short and
+cut) among good headers with the bit at 1, the bit written between headers
+and while headers are in flight (each header checked against the value
+that it took), and a ``clk`` reset that clears it. Sign-off's ``bench``,
+``coverage``, ``mutants`` and ``gatesim`` checks of the ``hpe_b1``
+configuration run the eight runs on B1's copies and netlist. ``make
+b1-cases-on-a0`` runs each case on the first revision's RTL with
+``+version=1`` and requires every one to fail (``runs/b1.rst`` lists the
+failures). B1's netlist is proved equal to its patched RTL by sign-off's
+``equiv`` and ``rtl`` and by ``make equivalence-b1``, and its chains flush
+(``make scan-shift NETLIST=build/hpe/b1/hpe.v``).
+
 Not checked
 -----------
 
+* B1's case ``in_flight`` writes the bit among only a few headers in
+  flight, so it tells the sampling point (offset 142) apart from others
+  only coarsely: a design that took the bit some tens of cycles earlier or
+  later could pass it.
 * Scan: ``scan_en`` is held low and ``scan_out`` is not checked. The bench
   used to require ``scan_out`` to be zero, which holds only before the chains
   are stitched. The first simulation of the final netlist (sign-off

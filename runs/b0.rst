@@ -193,3 +193,47 @@ but was not run.
 .. image:: b0_changes.png
 
 The cells that this B0 adds, each marked with a cross (``make b0-picture``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to A0 (``spares.rst``), so the change order
+ran again on that A0. The order now keeps every spare as it is, and it no
+longer extracts its result in the router: the routed DEF is extracted by
+OpenROAD with the kit's via resistances, the extraction that sign-off
+runs, and read for each corner before the constraints, as sign-off reads
+them (DR-24). On its own extraction the 1.2 A0 had 2 nets over 100 ps at
+SS and hold +2.6 ps past B0's 10 ps uncertainty at FF. The order added 46
+buffers (41 ``BUFx2``, 4 ``BUFx3``, 1 ``BUFx5``) and resized, moved and
+removed none (``make eco-report``); 91 nets were routed again. It left no
+pin over 100 ps, setup +31.1 ps at SS and hold +5.2 ps past the
+uncertainty at FF.
+
+B0's whole run on a clean checkout of 6c94329 gave SIGNOFF PASS with 29
+checks (``signoff_1_2.rst``): hold +4.7 ps past the 10 ps uncertainty at
+FF, at the ring input ``ring_in_data[6]`` into
+``u_ring_node.cmd_wdata[6]`` (+4.8 ps in ``make worst-paths``), against the
++2 ps that 1.2 asks; worst transition 90.0 ps at SS.
+
+Agreement of the order's extraction with sign-off's, hold at FF at the ends
+behind the cells that the order adds (``make extraction-agreement`` and
+``make extraction-agreement-before`` after the whole runs, on sign-off's
+parasitics of the same layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction that the order reads
+     - Ends
+     - Worst difference from sign-off's
+   * - The router's own, read once, before the constraints were moved
+       (release 1.1's method)
+     - ends behind 88 cells
+     - 4.29 ps (``AGREE_STYLE=single``, on an earlier 1.2 B0 of 88 cells;
+       that build is not kept)
+   * - The router's own, read for each corner before the constraints
+     - 42 behind 46 cells
+     - 3.99 ps at ``g_core[0].u_core.u_imem.u_macro/wd_in[22]``
+   * - OpenROAD's, read for each corner before the constraints (as built)
+     - 42 behind 46 cells
+     - 0.00 ps (B1: 0.00 ps at 8 ends behind its 30 used spare gates)

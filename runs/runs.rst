@@ -424,3 +424,73 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,185
      - ``signoff_1_1.rst``
+   * - Release 1.2, 76 spare groups (1,900 cells) placed after global placement, A0 routed
+     - 255351b
+     - detailed route
+     - +22.1
+     - 0.0
+     - +6.8
+     - 7 gcells, 1 track
+     - 0
+     - 36,397
+     - ``spares.rst``
+   * - Release 1.2, B0's order on that A0 with OpenROAD's extraction: 46 cells added
+     - 255351b
+     - change order
+     - +31.1
+     - 0.0
+     - +5.2 (10 ps uncertainty)
+     - 
+     - 0
+     - 
+     - ``b0.rst``
+   * - Release 1.2, B1 on spares, routed on M2 to M4 with tapped nets branched (rejected: 7 cut shorts, 2 shorts, 3 end-of-line faults at sign-off)
+     - scratch settings on 09c463f
+     - change order
+     - +31.1
+     - 0.0
+     - +5.2 (10 ps uncertainty)
+     - 
+     - 12
+     - 
+     - ``b1.rst``
+   * - Release 1.2, B1 as built: 33 spares, 60 nets routed again, masks M2 to M4 and V1 to V3
+     - 6c94329
+     - change order
+     - +31.1
+     - 0.0
+     - +5.2 (10 ps uncertainty)
+     - 
+     - 0
+     - 
+     - ``b1.rst``
+   * - Whole sign-off run of A0 with ``--record`` on a clean checkout: SIGNOFF PASS, 28 checks
+     - 6c94329
+     - sign-off
+     - +31.1
+     - 0.0
+     - +7.6
+     - 
+     - 0
+     - 36,397
+     - ``signoff_1_2.rst``, ``spares.rst``
+   * - Whole sign-off run of B0 with ``--record`` on the same checkout: SIGNOFF PASS, 29 checks, 46 cells added
+     - 6c94329
+     - sign-off
+     - +31.1
+     - 0.0
+     - +4.7 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,401
+     - ``signoff_1_2.rst``, ``b0.rst``
+   * - Whole sign-off run of B1 with ``--record`` on the same checkout: SIGNOFF OPEN, 28 checks passed, ``frozen`` open on ``layer/M1`` (a ``tool:`` row)
+     - 6c94329
+     - sign-off
+     - +31.1
+     - 0.0
+     - +4.7 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,401
+     - ``signoff_1_2.rst``, ``b1.rst``
