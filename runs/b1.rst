@@ -86,8 +86,16 @@ modifier's result buffer and egress, 52 by the entries' enable), and three
      - ``BUFx4`` 0
      - A repeater for entry 0's enable beside its driver
 
-``make cell-classes`` on B1 counts the spares that remain by kind, and
-``runs/b1_changes.png`` shows the changed nets.
+``scripts/cell_classes.py`` on B1's DEF counts the spares by kind as on
+A0's, but for 149 flops: the used gates keep their spare names, and the
+three used flops count as flops under their registers' names.
+
+.. image:: b1_changes.png
+
+The 60 nets that B1 routes again, with their wires, and the 33 spares that
+it uses, over the macros (``make b1-picture``): the configuration block's
+cluster at the bottom left of the core's middle, the buffered connection
+across, and the modifier's clusters on the right.
 
 Masks and nets
 --------------
