@@ -494,3 +494,13 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,401
      - ``signoff_1_2.rst``, ``b1.rst``
+   * - Release runs (``--release``) on a clean checkout: SIGNOFF PASS for A0 (29 checks) and B0 (30 checks), every recorded figure matched; B1's release run stopped unfinished at the session's end
+     - 45206f5 (design of 6c94329)
+     - sign-off
+     - +31.1
+     - 0.0
+     - +7.6 (B0 +4.7)
+     - 
+     - 0
+     - 36,397
+     - ``signoff_1_2.rst``

@@ -144,6 +144,25 @@ The release run
 ---------------
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14`` on a clean
-checkout of 45206f5 (6c94329 with this record) was started after the
-record; its verdicts are added here when it has finished. B1 can't pass a
-release run while its ``frozen`` item stands open.
+checkout of 45206f5 (6c94329 with this record), with an empty ``HOME``,
+rebuilt the three revisions and ran the release runs one after the other:
+
+::
+
+  hpe: SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (2465 s)
+  hpe_b0: SIGNOFF PASS hpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults (2701 s)
+
+Each ``record`` check compared every recorded figure with the record and
+passed (19 items in A0, 20 in B0): setup +31.1 ps, hold +7.6 ps (A0) and
++4.7 ps (B0), power 106.25 mW, 124,627 and 124,673 placed cells. The
+session ended while B1's release run was in progress, so that run was
+stopped unfinished; B1 can't pass a release run while its ``frozen`` item
+stands open. The own scripts of ``scripts/signoff.sh`` were run by hand on
+the same build beside B1's run, with the same commands: all 17 passed,
+among them ``extraction-agreement`` (0.00 ps for B0 at 42 ends and for B1
+at 8 ends, on the release run's parasitics) and
+``extraction-agreement-before`` (the router's own extraction 3.99 ps off, so
+the agreement script fails on it as it must). Until it was stopped, B1's
+release run had passed 18 checks (``bench``, ``coverage``, ``equiv``,
+``lvs``, ``electrical``, ``parasitics``, ``slack``, ``gatesim`` among them)
+and failed ``frozen`` on ``layer/M1``, the open item.

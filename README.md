@@ -27,8 +27,12 @@ one open item is sign-off's `frozen` item `layer/M1`, which counts every
 M1-M2 via as an M1 change, so no metal-only change on this kit, whose cell
 pins are on M1, can pass it; the M1 mask is unchanged, which `make m1-vias`
 checks in its place (`signoff/pending`, a `tool:` row).
-The release run of 1.2 on a clean checkout of 45206f5 (6c94329 with its
-record) is the last step; its verdicts stand under Releases.
+In the release run on a clean checkout of 45206f5 (6c94329 with its
+record), A0 (29 checks) and B0 (30 checks) give SIGNOFF PASS with the
+release bars and every recorded figure matched; B1's release run was
+stopped unfinished at the end of the session, and can't pass while its
+`frozen` item stands open. Release 1.2 is therefore **signed off for A0
+and B0**, and **not for B1**.
 
 ![Routed layout of A0, release 1.2](runs/layout_1_2.png)
 
@@ -183,9 +187,9 @@ change order with its RTL and bench patches. Its verdicts
 
 | Configuration | Recorded run (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `hpe` (A0) | whole run on a clean checkout of 6c94329: SIGNOFF PASS, 28 passed (2,035 s) | not yet run |
-| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,552 s) | not yet run |
-| `hpe_b1` (B1) | whole run on the same checkout: SIGNOFF OPEN, 28 passed, open: `frozen` (`layer/M1`, a `tool:` row) (2,733 s) | not yet run |
+| `hpe` (A0) | whole run on a clean checkout of 6c94329: SIGNOFF PASS, 28 passed (2,035 s) | SIGNOFF PASS, 29 checks passed (2,465 s) |
+| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,552 s) | SIGNOFF PASS, 30 checks passed (2,701 s) |
+| `hpe_b1` (B1) | whole run on the same checkout: SIGNOFF OPEN, 28 passed, open: `frozen` (`layer/M1`, a `tool:` row) (2,733 s) | stopped unfinished; can't pass with the item open |
 
 The recorded runs come from one `make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=12`, which built the three revisions and ran the three whole
@@ -193,8 +197,10 @@ runs and the own scripts in 2 h 14 min, with 16.0 GB in the largest
 process; all 17 own scripts passed, and the script's one failing count is
 B1's OPEN verdict.
 The release run, `make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14` on a
-clean checkout of 45206f5, has not finished yet. B1 can't pass it while its
-`frozen` item stands open.
+clean checkout of 45206f5, gave SIGNOFF PASS for A0 and B0, each with its
+`record` check matching every recorded figure (19 and 20 items). The
+session ended during B1's release run, which was stopped; the 17 own
+scripts were run by hand on the same build beside it (`runs/signoff_1_2.rst`).
 
 Chip integration takes the views of any revision of any release as
 `doc/integration.rst` describes; the top's clock tree must be balanced to
