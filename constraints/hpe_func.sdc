@@ -69,8 +69,9 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[7]}]
 # RESETS
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
-# Both resets are asynchronous and enter two-flop synchronizers, so the port to
-# first stage delay is bounded to one clk period instead of timed to a clock.
+# Both resets are asynchronous. rst_n clears its synchronizer's flops and
+# ring_rst_n enters a two-flop synchronizer, so the delay from each port is
+# bounded to one clk period instead of timed to a clock.
 set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # The synchronizers resolve any arrival, so hold is not checked from the resets.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

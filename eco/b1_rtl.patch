@@ -42,9 +42,9 @@
 -  localparam logic [7:0] VERSION = 8'h01;
 +  localparam logic [7:0] VERSION = 8'h02;
  
-   logic rst_q;
-   logic engine_rst_q;
-@@ -102,7 +103,7 @@
+   logic bus_rst;
+ 
+@@ -95,7 +96,7 @@
  
    always_comb begin
      case (cmd_addr[4:2])
@@ -53,9 +53,9 @@
        3'd1:    reg_rdata = {30'd0, run, drained};
        3'd2:    reg_rdata = {16'd0, VERSION, 8'(NUM_CORES)};
        3'd3:    reg_rdata = hdr_in_count;
-@@ -172,11 +173,13 @@
+@@ -165,11 +166,13 @@
    always_ff @(posedge clk) begin
-     if (engine_rst_q) begin
+     if (engine_rst) begin
        run           <= 1'b0;
 +      skip_parse_err <= 1'b0;
        hdr_in_count  <= 32'd0;
@@ -78,7 +78,7 @@
  
    input  logic         res_valid,
    input  logic [7:0]   res_pkt,
-@@ -61,10 +62,22 @@
+@@ -54,10 +55,22 @@
      end
    end
  
@@ -103,7 +103,7 @@
  
    // CONFIGURATION PORT
    logic        config_req;
-@@ -264,7 +277,7 @@
+@@ -257,7 +270,7 @@
  
    assign out_entry  = out_pkt[0];
    assign core_stop  = entry_flags[out_entry][4] || entry_flags[out_entry][5];

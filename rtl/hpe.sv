@@ -37,7 +37,7 @@ module hpe #(
   logic rst;
   logic ring_rst;
 
-  hpe_reset_sync u_clk_reset (
+  hpe_reset_sync #(.ASYNC_ASSERT(1'b1)) u_clk_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_out   (rst)

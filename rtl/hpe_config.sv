@@ -31,18 +31,11 @@ module hpe_config
 
   localparam logic [7:0] VERSION = 8'h01;
 
-  logic rst_q;
-  logic engine_rst_q;
   logic bus_rst;
-
-  always_ff @(posedge clk) begin
-    rst_q        <= rst;
-    engine_rst_q <= engine_rst;
-  end
 
   // An engine reset also ends an access, so that no unit answers one after
   // its own reset.
-  assign bus_rst = rst_q || engine_rst_q;
+  assign bus_rst = rst || engine_rst;
 
   // ADDRESS DECODE
   logic       dec_reg;
@@ -170,7 +163,7 @@ module hpe_config
 
   // REGISTERS
   always_ff @(posedge clk) begin
-    if (engine_rst_q) begin
+    if (engine_rst) begin
       run           <= 1'b0;
       hdr_in_count  <= 32'd0;
       hdr_out_count <= 32'd0;

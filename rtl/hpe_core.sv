@@ -64,12 +64,6 @@ module hpe_core
   localparam int FWD_W    = 3;   // ALU or MMIO result in W
   localparam int FWD_LOAD = 4;   // data-memory word in W
 
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // SIGNALS ACROSS STAGES
   logic        running;
   logic        stop;             // ECALL or fault in X, or the deadline
@@ -93,7 +87,7 @@ module hpe_core
 
   hpe_clock_gate u_pipe_gate (
     .clk     (clk),
-    .en      (rst_q || start || running || valid_m1 || valid_m2 || valid_w),
+    .en      (rst || start || running || valid_m1 || valid_m2 || valid_w),
     .test_en (scan_en),
     .gclk    (pipe_clk)
   );
@@ -132,7 +126,7 @@ module hpe_core
   assign flush = redirect_x || redirect_d || stop;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q) begin
+    if (rst) begin
       valid_f1 <= 1'b0;
       valid_f2 <= 1'b0;
       arrive   <= 1'b0;
@@ -173,7 +167,7 @@ module hpe_core
   assign push_slot   = queue_count - 2'(pop);
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q || flush) begin
+    if (rst || flush) begin
       queue_count <= 2'd0;
       queue_empty <= 1'b1;
     end else begin
@@ -250,7 +244,7 @@ module hpe_core
   logic [31:0] field_value;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       field_we <= 1'b0;
     end else begin
       field_we <= fld_valid;
@@ -374,6 +368,7 @@ module hpe_core
   // EXECUTE REGISTERS
   logic        illegal_x;
   logic        branch_x;
+  logic        jal_x;
   logic        jalr_x;
   logic        ecall_x;
   logic [9:0]  alu_x;
@@ -387,7 +382,7 @@ module hpe_core
   logic [4:0]  fwd_b_x;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q) begin
+    if (rst) begin
       valid_x <= 1'b0;
     end else begin
       valid_x <= advance_d && !redirect_x && !stop;
@@ -401,6 +396,7 @@ module hpe_core
     store_x    <= store_d;
     substore_x <= store_d && head_instr[13:12] != 2'b10;
     branch_x   <= branch_d;
+    jal_x      <= jal_d;
     jalr_x     <= jalr_d;
     ecall_x    <= ecall_d;
     alu_x      <= alu_d;
@@ -432,6 +428,7 @@ module hpe_core
   logic        in_mmio;
   logic        misaligned;
   logic        mem_fault;
+  logic        target_fault;
   logic        memory_x;
 
   always_comb begin
@@ -481,7 +478,13 @@ module hpe_core
   assign mem_fault  = memory_x &&
                       (misaligned || !(in_dmem || in_mmio) || (in_mmio && size_x != 2'b10));
 
-  assign stop_x = valid_x && (ecall_x || illegal_x || mem_fault);
+  // A taken transfer to a target with bit 1 set faults, as RV32I's
+  // misaligned-fetch exception. JALR clears only bit 0 of its sum.
+  assign target_fault = (jal_x && imm_x[1]) ||
+                        (branch_x && taken && imm_x[1]) ||
+                        (jalr_x && mem_addr[1]);
+
+  assign stop_x = valid_x && (ecall_x || illegal_x || mem_fault || target_fault);
   assign stop   = stop_x || deadline;
 
   // PROGRAM STATUS
@@ -493,7 +496,7 @@ module hpe_core
   // Results and status are cleared a cycle after the take to keep the take input
   // off a wide fanout. Nothing reads them in that cycle.
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       clear <= 1'b0;
     end else begin
       clear <= take;
@@ -501,7 +504,7 @@ module hpe_core
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       running <= 1'b0;
       done    <= 1'b0;
       fault   <= 1'b0;
@@ -534,7 +537,7 @@ module hpe_core
   logic [31:0] sdata_m1;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q) begin
+    if (rst) begin
       valid_m1 <= 1'b0;
     end else begin
       valid_m1 <= valid_x && !stop;
@@ -562,7 +565,7 @@ module hpe_core
 
   hpe_core_mmio #(.CORE_ID(CORE_ID), .NUM_CORES(NUM_CORES)) u_mmio (
     .clk            (clk),
-    .rst            (rst_q),
+    .rst            (rst),
     .scan_en        (scan_en),
     .rec_valid      (rec_valid),
     .rec_pkt        (rec_pkt),
@@ -614,7 +617,7 @@ module hpe_core
   logic [15:0] sdata_m2;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q) begin
+    if (rst) begin
       valid_m2 <= 1'b0;
     end else begin
       valid_m2 <= valid_m1 && !deadline;
@@ -646,7 +649,7 @@ module hpe_core
   logic [31:0] merged;
 
   always_ff @(posedge pipe_clk) begin
-    if (rst_q) begin
+    if (rst) begin
       valid_w <= 1'b0;
     end else begin
       valid_w <= valid_m2 && !deadline;
@@ -712,7 +715,7 @@ module hpe_core
   assign cfg_hit = cfg_valid && cfg_addr[15:11] == 5'(CFG_CORE[15:11] + CORE_ID);
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       cfg_req  <= 1'b0;
       cfg_wait <= 3'd0;
     end else begin
@@ -793,15 +796,15 @@ module hpe_core
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst || rst_q) !(field_we && rf_we))
+  assert property (@(posedge clk) disable iff (rst) !(field_we && rf_we))
     else $error("field write while the program writes the register file");
-  assert property (@(posedge clk) disable iff (rst || rst_q)
+  assert property (@(posedge clk) disable iff (rst)
                    !(push && !pop && queue_count == 2'd3))
     else $error("instruction queue overflow");
-  assert property (@(posedge clk) disable iff (rst || rst_q)
+  assert property (@(posedge clk) disable iff (rst)
                    !(cfg_dmem_req && rmw_w) && !(cfg_dmem_req && dmem_x) && !(rmw_w && dmem_x))
     else $error("data memory requested twice in one cycle");
-  assert property (@(posedge clk) disable iff (rst || rst_q) !(cfg_req && running))
+  assert property (@(posedge clk) disable iff (rst) !(cfg_req && running))
     else $error("configuration access while the core runs");
 
 endmodule

@@ -16,12 +16,6 @@ module hpe_delay_buffer (
   output logic [255:0] rdata
 );
 
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // READ SEQUENCE
   // Beat 0 is requested in the read_start cycle, beats 1 to 3 follow.
   logic       reading;
@@ -29,7 +23,7 @@ module hpe_delay_buffer (
   logic [7:0] read_pkt_q;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       reading <= 1'b0;
     end else if (read_start) begin
       reading <= 1'b1;
@@ -75,7 +69,7 @@ module hpe_delay_buffer (
   logic [7:0] track_pkt  [3];
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       track_valid <= '0;
       rvalid      <= 1'b0;
     end else begin
@@ -100,7 +94,7 @@ module hpe_delay_buffer (
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst) begin
       assert (!(we && read_req))
         else $error("delay-buffer read and write in the same cycle");
     end

@@ -37,13 +37,6 @@ module hpe_extractor (
   localparam int         LAST_STEP       = hpe_pkg::STEPS - 1;
   localparam int         LAST_FETCH_STEP = LAST_STEP - 3;
 
-  // RESET
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // WINDOWS
   // Each beat row of each window has its own clock gate, so a row is only
   // clocked when ingress writes it and needs no load multiplexer.
@@ -90,7 +83,7 @@ module hpe_extractor (
   assign config_hit = cfg_valid && (cfg_addr[15:10] == 6'b000100);
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       config_req  <= 1'b0;
       config_pipe <= 3'd0;
       cfg_rvalid  <= 1'b0;
@@ -122,7 +115,7 @@ module hpe_extractor (
   assign launch = start_pipe[1];
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       start_pipe <= 2'd0;
     end else begin
       start_pipe <= {start_pipe[0], walk_start};
@@ -301,7 +294,7 @@ module hpe_extractor (
   assign type_value = type_fresh ? field_value[15:0] : type_held;
 
   always_ff @(posedge clk) begin
-    if (rst_q || launch) begin
+    if (rst || launch) begin
       type_fresh <= 1'b0;
     end else begin
       type_fresh <= own_type;
@@ -414,7 +407,7 @@ module hpe_extractor (
 
   // FETCH PIPELINE
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       tag_first  <= 3'd0;
       tag_follow <= 3'd0;
       ahead_pipe <= 2'd0;
@@ -433,7 +426,7 @@ module hpe_extractor (
 
   // WALK CONTROL
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       active     <= 1'b0;
       step       <= 5'd0;
       more       <= 4'd0;
@@ -514,7 +507,7 @@ module hpe_extractor (
   logic       end_cut;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       field_valid <= 1'b0;
       end_valid   <= 1'b0;
       end_short   <= 1'b0;
@@ -559,22 +552,22 @@ module hpe_extractor (
   assign busy = active || walk_start || (|start_pipe) || (|tag_first) || (|tag_follow);
 
   // Configuration accesses come only while no header is in flight.
-  a_config_idle: assert property (@(posedge clk) disable iff (rst_q)
+  a_config_idle: assert property (@(posedge clk) disable iff (rst)
     !(config_hit && busy));
 
   // The request sources never meet in one cycle.
-  a_one_request: assert property (@(posedge clk) disable iff (rst_q)
+  a_one_request: assert property (@(posedge clk) disable iff (rst)
     3'(walk_start) + 3'(fire) + 3'(ahead_req) + 3'(fetch_req) + 3'(config_req) <= 3'd1);
 
   // A walk starts at step 22 of the previous one or later, so that its
   // launch follows that walk's last step.
-  a_start_spacing: assert property (@(posedge clk) disable iff (rst_q)
+  a_start_spacing: assert property (@(posedge clk) disable iff (rst)
     !(walk_start && active && step < 5'(LAST_STEP - 1)));
 
   // Ingress never writes the window under walk, nor the length in use.
-  a_window_quiet: assert property (@(posedge clk) disable iff (rst_q)
+  a_window_quiet: assert property (@(posedge clk) disable iff (rst)
     !(win_we && active && window_select[win_sel][4 * win_beat]));
-  a_length_quiet: assert property (@(posedge clk) disable iff (rst_q)
+  a_length_quiet: assert property (@(posedge clk) disable iff (rst)
     !(rec_valid && active));
 
 endmodule

@@ -32,12 +32,6 @@ module hpe_flow_table
   localparam int NQ    = NUM_CORES + 1;
   localparam int BANKS = 8;
 
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // CONFIGURATION ACCESS
   // Entry n is at 0x8000 + 16n: bank addr[6:4], row addr[14:7], word addr[3:2].
   logic               cfg_q_valid;
@@ -52,7 +46,7 @@ module hpe_flow_table
   logic [31:0]        cfg_rdata_any;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       cfg_q_valid    <= 1'b0;
       cfg_bank_valid <= '0;
       cfg_stage      <= '0;
@@ -153,7 +147,7 @@ module hpe_flow_table
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     hpe_flow_table_bank #(.NUM_CORES(NC), .BANK(b)) u_bank (
       .clk            (clk),
-      .rst            (rst_q),
+      .rst            (rst),
       .req_valid      (req_valid),
       .req_op         (req_op),
       .req_index      (req_index),
@@ -182,7 +176,7 @@ module hpe_flow_table
   // RESPONSE CROSSBAR
   hpe_flow_table_xbar #(.NUM_CORES(NC), .BANKS(BANKS)) u_xbar (
     .clk                 (clk),
-    .rst                 (rst_q),
+    .rst                 (rst),
     .req_valid           (req_valid),
     .req_pkt             (req_pkt),
     .wdata               (wdata),
@@ -208,12 +202,12 @@ module hpe_flow_table
       assign own_core[b] = own_valid[b*NC + c];
     end
 
-    a_one_lock: assert property (@(posedge clk) disable iff (rst_q)
+    a_one_lock: assert property (@(posedge clk) disable iff (rst)
       $onehot0(own_core))
       else $error("core %0d holds locks in two banks", c);
   end
 
-  a_one_release: assert property (@(posedge clk) disable iff (rst_q)
+  a_one_release: assert property (@(posedge clk) disable iff (rst)
     $onehot0(release_valid))
     else $error("two releases in one cycle");
 

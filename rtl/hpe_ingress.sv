@@ -40,12 +40,6 @@ module hpe_ingress #(
 
   localparam logic [2:0] LAST_CORE = 3'(NUM_CORES - 1);
 
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // ACCEPTANCE
   // in_tready is the OR of three flops that say what a beat in this cycle is.
   logic take_first;           // first cycle of a slot
@@ -121,7 +115,7 @@ module hpe_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       window_open <= 1'b0;
       offset      <= 4'd0;
       beats       <= 3'd0;
@@ -152,10 +146,8 @@ module hpe_ingress #(
   assign take_first_next = slot_start_next && run && !discard_next && !window_open_next;
   assign take_beat_next  = window_open_next && offset_next <= 4'd7 && beats_next != 3'd4 && !got_last_next;
 
-  // The ready flops also react to rst itself, so no beat is taken in the
-  // cycle after the reset rises.
   always_ff @(posedge clk) begin
-    if (rst || rst_q) begin
+    if (rst) begin
       take_first <= 1'b0;
       take_beat  <= 1'b0;
       take_drop  <= 1'b0;
@@ -174,7 +166,7 @@ module hpe_ingress #(
   logic [63:0] cur_meta;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       hdr_start <= 1'b0;
     end else begin
       hdr_start <= first_accept;
@@ -199,7 +191,7 @@ module hpe_ingress #(
   logic [31:0]  last_keep;    // tkeep of the last header beat
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       beat_valid <= 1'b0;
       win_we     <= 1'b0;
       db_we      <= 1'b0;
@@ -238,7 +230,7 @@ module hpe_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       rec_valid <= 1'b0;
     end else begin
       rec_valid <= window_open && offset == 4'd8;
@@ -261,7 +253,7 @@ module hpe_ingress #(
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst) begin
       assert (32'(take_first) + 32'(take_beat) + 32'(take_drop) <= 1)
         else $error("ready flops overlap");
       assert (!(rec_valid && (rec_beats == 3'd0 || rec_beats > 3'd4 || rec_len > 8'd128)))

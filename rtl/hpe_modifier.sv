@@ -37,13 +37,6 @@ module hpe_modifier (
   output logic [31:0]  cfg_rdata
 );
 
-  // RESET
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // RESULT BUFFER
   logic [1:0][255:0] entry_data;
   logic [1:0][55:0]  entry_ometa;
@@ -78,7 +71,7 @@ module hpe_modifier (
   assign config_hit = cfg_valid && (cfg_addr[15:10] == 6'b001000);
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       config_req  <= 1'b0;
       config_pipe <= 3'd0;
       cfg_rvalid  <= 1'b0;
@@ -152,7 +145,7 @@ module hpe_modifier (
 
   hpe_modifier_program u_program (
     .clk            (clk),
-    .rst            (rst_q),
+    .rst            (rst),
     .edit_start     (edit_start),
     .edit_window    (edit_pkt[0]),
     .edit_skip      (edit_skip),
@@ -199,7 +192,7 @@ module hpe_modifier (
 
     hpe_modifier_patch u_patch (
       .clk           (clk),
-      .rst           (rst_q),
+      .rst           (rst),
       .clear         (edit_start && edit_pkt[0] == 1'(w)),
       .set_valid     (set_valid && set_window == 1'(w)),
       .set_index     (set_index),
@@ -270,7 +263,7 @@ module hpe_modifier (
 
   hpe_modifier_egress u_egress (
     .clk            (clk),
-    .rst            (rst_q),
+    .rst            (rst),
     .out_start      (out_start),
     .out_window     (out_entry),
     .out_last_beat  (entry_last_beat[out_entry]),

@@ -51,17 +51,11 @@ module hpe_slot_timer
 
   localparam logic [127:0] SLOT_STARTS = slot_starts(NUM_CORES);
 
-  logic rst_q;
-
-  always_ff @(posedge clk) begin
-    rst_q <= rst;
-  end
-
   // FRAME COUNTER
   logic [6:0] frame;
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       frame           <= 7'd0;
       slot_start_next <= SLOT_STARTS[1];
     end else begin
@@ -79,7 +73,7 @@ module hpe_slot_timer
   // The age of an entry equals the header's offset from cycle 2 on.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (rst_q) begin
+      if (rst) begin
         valid[i] <= 1'b0;
       end else if (hdr_start && hdr_pkt[2:0] == 3'(i)) begin
         valid[i] <= 1'b1;
@@ -126,7 +120,7 @@ module hpe_slot_timer
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst) begin
       ev_walk     <= 1'b0;
       ev_take     <= 1'b0;
       ev_run      <= 1'b0;
@@ -193,7 +187,7 @@ module hpe_slot_timer
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_q) begin
+    if (!rst) begin
       assert (!(hdr_start && valid[hdr_pkt[2:0]]))
         else $error("header started on an entry still in flight");
       assert (single(at_walk) && single(at_take) && single(at_run) && single(at_deadline)

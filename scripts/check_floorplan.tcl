@@ -254,17 +254,23 @@ proc clock_trace {net} {
   return ""
 }
 
+# The clk reset synchronizer's three flops have a clear, which no scan flop
+# of the kit has, and stay out of the chains.
 set scan_flops 0
 set plain_flops 0
+set clear_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
+  } elseif {[string match DFFASRHQN* $master] && [string match {u_clk_reset.g_clear.stages*} [$inst getName]]} {
+    incr clear_flops
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     incr plain_flops
   }
 }
-check [expr {$plain_flops == 0}] "scan: every flop is a scan flop" "$plain_flops are not"
+check [expr {$plain_flops == 0 && $clear_flops == 3}] "scan: every flop is a scan flop but the reset synchronizer's three" \
+  "$plain_flops others are not, and $clear_flops flops with a clear"
 set chained 0
 set chains 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {
