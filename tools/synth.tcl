@@ -30,11 +30,13 @@ foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32 fakeram_256x128} 
 }
 
 # CELLS
-# Flops without a scan twin (x4, asynchronous set and reset) are barred, and so
-# are the scan flops themselves, which layout swaps in. Sequential cells stay
-# LVT. The x1p and xp cells are barred as in the platform, for routability.
+# Flops without a scan twin (x4) are barred, and so are the scan flops
+# themselves, which layout swaps in. The flop with a clear serves only the
+# clk reset synchronizer, the one register with an asynchronous reset.
+# Sequential cells stay LVT. The x1p and xp cells are barred as in the
+# platform, for routability.
 set_dont_use {
-  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*
+  DFFHQx4_* DFFLQx4_* SDF*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL
   *x1p*_ASAP7* *xp*_ASAP7*
