@@ -382,14 +382,12 @@ b1_margins before
 
 # CHANGE
 set taken {}
-b1_cluster config $b1_config
-b1_cluster modifier $b1_modifier
-b1_cluster egress $b1_egress
-b1_cluster enable $b1_enable
-b1_connect $b1_config $b1_config_moves
-b1_connect $b1_modifier $b1_modifier_moves
-b1_connect $b1_egress $b1_egress_moves
-b1_connect $b1_enable {}
+foreach {label gates moves} $b1_clusters {
+  b1_cluster $label $gates
+}
+foreach {label gates moves} $b1_clusters {
+  b1_connect $gates $moves
+}
 dict for {name net} $new_nets {
   b1_buffer_far $net $b1_buffer_reach
 }
@@ -488,16 +486,17 @@ dict for {name change} $touched {
   lappend candidates [list $name $upper $anchor [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins]
 }
 # A branch's anchor must lie at least b1_anchor_gap from every other
-# anchor, since the scratch layout hides the wires at each anchor from the
-# other branches. A tapped net whose anchor is too near is routed again
-# whole, unless its wires reach above the change's layers.
+# branch's anchor, since the scratch layout hides the wires at each anchor
+# from the other branches. A tapped net whose anchor is too near one taken
+# already is routed again whole, unless its wires reach above the change's
+# layers, so that of two near anchors one keeps its wires.
 set gap [expr {round($b1_anchor_gap * [$block getDbUnitsPerMicron])}]
 foreach candidate $candidates {
   lassign $candidate name upper anchor x1 y1 x2 y2 pins
   set near 0
-  foreach other $candidates {
-    lassign $other other_name - - ox1 oy1 ox2 oy2
-    if {$other_name ne $name && $ox1 < $x2 + $gap && $x1 < $ox2 + $gap && $oy1 < $y2 + $gap && $y1 < $oy2 + $gap} {
+  foreach other $branches {
+    lassign $other other_name - ox1 oy1 ox2 oy2
+    if {$ox1 < $x2 + $gap && $x1 < $ox2 + $gap && $oy1 < $y2 + $gap && $y1 < $oy2 + $gap} {
       set near 1
     }
   }

@@ -101,7 +101,7 @@ max = 107.5
 start = "$build/b0/hpe.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V6", "M7"]
-except = ["spare_3_sdfhx1_0", "spare_36_sdfhx1_0", "spare_36_sdfhx1_1", "u_config.skip_parse_err$_DFFE_PP_", "u_modifier.entry_parse_skip[0]$_DFFE_PP_", "u_modifier.entry_parse_skip[1]$_DFFE_PP_"]
+except = ["spare_13_sdfhx1_0", "spare_19_sdfhx1_0", "spare_18_sdfhx1_0", "u_config.skip_parse_err$_DFFE_PP_", "u_modifier.entry_parse_skip[0]$_DFFE_PP_", "u_modifier.entry_parse_skip[1]$_DFFE_PP_"]
 reason = "the three spare flops that the change uses take the names of the registers that they hold, so that equivalence pairs them; each keeps its cell, place, clock net and scan stitch"
 
 [[goal]]
