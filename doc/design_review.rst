@@ -7,7 +7,10 @@ specification, and the test or run that covers it. DR-13 to DR-16 came from a
 second reading of the plan. DR-17 came from the first global route, and the
 floorplan that answers it was reviewed again (DR-18 to DR-21). DR-22 to
 DR-26 came from the review of release 1.2's plan: spare cells in the first
-revision and B1, a metal-only change of function on the second.
+revision and B1, a metal-only change of function on the second. DR-27 to
+DR-32 came from the review of release 1.3's repair: a ``clk`` reset asserted
+through the synchronizer's clear and taken by every unit without a register
+of its own, and a fault for taken jumps to misaligned targets.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +278,62 @@ revision and B1, a metal-only change of function on the second.
        beat in a flop of its own.
      - Bench run ``skip_parse``, case ``in_flight``: writes of the bit while
        headers are in flight, each header checked against one value of it.
+   * - DR-27
+     - A fall of ``rst_n`` reaches the registers at any time within a cycle,
+       and at different times at different registers. If it reaches the
+       ingress state before an edge but ``in_tready``'s flop only after it,
+       a beat can be taken at the next edge by logic that is already in
+       reset.
+     - high
+     - No change of logic: a registered copy of the reset would move the
+       reset past the second edge after the fall, where the AXI4-Stream
+       rule and the specification put it. The specification states that
+       the reset reaches the registers between the first and the second
+       rising edge after the fall, that the header of a beat taken or sent
+       at those edges is abandoned on both sides, and that ``in_tready`` and
+       ``out_tvalid`` are low after the second.
+     - Bench run ``reset_edges`` (zero-delay RTL and netlists): the ports
+       after falls and rises at many phases of the cycle. A simulation with
+       the layout's delays is not run.
+   * - DR-28
+     - The same spread over the 355 egress flops can send a last beat with
+       ``out_tvalid`` high and part of its data already cleared, which the
+       packet buffer would take as a whole header.
+     - high
+     - As DR-27: the integration notes ask the packet buffer to abandon the
+       header of a beat that it takes at the first two edges after the fall.
+     - The integration notes; not simulated with delays.
+   * - DR-29
+     - The path from ``rst_n`` through the clear to every reset register is
+       not timed: OpenSTA leaves clear arcs out unless told, so the SDC's
+       maximum delay from the port bounds only the synchronizer's clear
+       pins, and the claim of the second edge rests on nothing.
+     - medium
+     - The path was timed once with the clear arcs on, on B0 of release
+       1.3: 725 ps from the pin to the last reset register at SS, against
+       810 ps (833 less the register's setup), so every register has the
+       reset by the second edge. The SDC's comment now says what it bounds.
+     - ``runs/release_1_3.rst``; not a check of the flow or of sign-off.
+   * - DR-30
+     - A runt pulse on ``rst_n`` can clear one flop of the synchronizer and
+       not the others, so that the reset lasts under a cycle and only the
+       registers near it take it.
+     - medium
+     - The specification bounds the pulse by the clear's minimum width
+       (under 45 ps at the slow corner), as every asynchronous pin is.
+     - Not simulated: pulses down to 5 ps in the zero-delay bench only.
+   * - DR-31
+     - Counted at the port, the release lands one edge earlier when the rise
+       comes just after an edge that has not yet reached the synchronizer
+       through the tree, and one later inside the recovery window.
+     - low
+     - The specification counts the release at the synchronizer's flops
+       and gives the third to fifth edge at the port.
+     - Bench runs ``reset_edges`` and ``clk_reset``: the first access after
+       the release.
+   * - DR-32
+     - A ring command whose response the ``clk`` side gives at the edge at
+       which the reset lands can still be answered with its data.
+     - low
+     - The specification says so, for the first two edges after the fall.
+     - Bench run ``short_reset``: ring commands across short resets.

@@ -187,7 +187,8 @@ The ingress acceptance rule is:
   header goes to the next core in turn, so cores are not tied to slots.
 
 A header holds B beats (1 to 4). ``in_tkeep`` must be all ones on every beat
-but the last, and contiguous from bit 0 on the last, as in a packed stream.
+but the last, and contiguous from bit 0 on the last, as in a packed stream,
+with at least one byte.
 The header's length is ``32*(B-1)`` plus the number of ones in the last
 accepted beat's ``in_tkeep``. The output repeats the header's beats: B beats,
 all but the last with ``out_tkeep`` all ones, and the last with the low
@@ -251,6 +252,7 @@ Rules:
 * A field whose last bit lies beyond the header's length ends the walk: it is
   not written and the header is flagged ``PARSE_SHORT``. So does a base beyond
   byte 127.
+* Entry numbers wrap from 127 to 0.
 * The walk ends after a state whose next state is 127. A walk that has not
   ended after step 23 is cut: fields of steps 0 to 23 stand and the header is
   flagged ``PARSE_CUT``.
@@ -273,11 +275,32 @@ and runs until it executes ``ECALL`` or reaches the deadline.
 * ``FENCE`` is a no-operation. ``EBREAK``, CSR instructions and every encoding
   that RV32I does not define are illegal: the core stops with ``fault``.
 * Instruction fetch uses PC bits 9:2, so the PC wraps at 1 KiB.
+* A taken branch, ``JAL`` or ``JALR`` whose target is not a multiple of four
+  (``JALR`` clears bit 0 first) stops the core with ``fault``, as RV32I's
+  instruction-address-misaligned exception. Its link is not written and no
+  later instruction takes effect. A branch that is not taken is no fault.
 * Data addresses 0x000 to 0x3FF select the data memory; 0x1000 to 0x10FF the
   MMIO registers below. A load or store elsewhere, a misaligned access, or a
   byte or halfword access to MMIO is a fault.
 * At the deadline a core that is not ``done`` is stopped with ``timeout``.
   Instructions that have not completed by the deadline have no effect.
+
+The pipeline issues one instruction per cycle. These cost more:
+
+=============================================  ==============================
+Case                                           Cycles
+=============================================  ==============================
+Load, result used by the next instruction      2 more (1 more for the one
+                                               after it)
+Byte or halfword load                          1 more than a word load
+Load or store up to three instructions after   until the store leaves the
+a byte or halfword store                       memory stages (up to 3 more)
+Taken branch, ``JALR``                         3 more
+``JAL``                                        2 more
+Flow-table ``READ`` or ``LREAD``, uncontended  ``done`` 7 cycles after the
+                                               ``FT_CMD`` store leaves the
+                                               memory stage
+=============================================  ==============================
 
 MMIO registers (word access only, offsets from 0x1000):
 
@@ -297,7 +320,7 @@ Offset   Name              Acc   Contents
 0x40     ``OMETA_LO``      RW    ``out_meta[31:0]``
 0x44     ``OMETA_HI``      RW    [23:0] ``out_meta[55:32]``; bits 31:24 read 0
 0x80     ``FT_CMD``        WO    start a flow-table request: [10:0] index,
-                                 [14:12] op
+                                 [14:12] op; reads 0
 0x84     ``FT_STATUS``     RO    [0] busy, [1] done, [2] error, [3] lock held
 0x90-9C  ``FT_WDATA0-3``   RW    entry to write, word 0 = bits 31:0
 0xA0-AC  ``FT_RDATA0-3``   RO    entry read
@@ -324,7 +347,8 @@ Op   Name        Action
 ===  ==========  ===========================================================
 
 ``FT_STATUS.busy`` is set from the ``FT_CMD`` write until the response. A
-write to ``FT_CMD`` while busy is ignored and sets ``error``. An uncontended
+write to ``FT_CMD`` while busy is ignored and sets ``error``. An accepted
+``FT_CMD`` clears ``done`` and ``error``, and ``error`` stays set until then. An uncontended
 ``READ`` or ``LREAD`` has its data in ``FT_RDATA`` and ``done`` set 7 cycles
 after the store to ``FT_CMD`` leaves the core's memory stage. Writes complete
 with ``done`` as well.
@@ -364,7 +388,10 @@ the lock-protocol note.
 
 Firmware budget: one flow at full rate sends a packet every slot, so a program
 must release its lock within ``floor(128/N) - 8`` cycles of the grant (24 at
-N = 4), or later packets of the flow lose time at every hand-off.
+N = 4), or later packets of the flow lose time at every hand-off. The count
+runs from the cycle in which ``FT_STATUS.done`` of the ``LREAD`` is set to
+the cycle in which the ``UWRITE`` or ``UNLOCK`` store leaves the memory
+stage.
 
 Field modifier
 --------------
@@ -401,7 +428,8 @@ The byte offset is ``imm + (be ? RES[rb][7:0] : 0)``, modulo 256.
   With ``uip`` or ``ul4`` the changed 16-bit words (at even header offsets)
   enter that checksum's incremental update (RFC 1624, eqn. 3).
 * CSUM declares where a checksum lies, at the byte offset (even). Updates
-  before its declaration still count.
+  before its declaration still count. A later CSUM of the same kind replaces
+  an earlier one.
 * BRANCH jumps to ``target`` if bit ``bit`` of ``RES[rs]`` is set. JUMP jumps
   always. A taken branch costs the fetches up to the target: the instruction at
   the target is fetched three fetches after the branch.
@@ -410,14 +438,17 @@ The byte offset is ``imm + (be ? RES[rb][7:0] : 0)``, modulo 256.
 SETs are collected and applied to the header after END, together with the
 checksum updates, so a program that does not reach END within 24 fetches
 leaves the header unedited and flags ``EDIT_CUT``. At most eight SETs take
-effect; a ninth ends the program as cut. Overlapping SETs and SETs on a
-declared checksum field are not supported: the checksum is then computed from
-the original bytes.
+effect; a ninth ends the program as cut. Entry numbers wrap from 127 to 0.
+Overlapping SETs, SETs on a declared checksum field, SETs at or beyond the
+header's length, and SETs into one 16-bit word with different ``uip`` or
+``ul4`` are not supported: the checksum is then computed from the original
+bytes.
 
 Checksum updates use the header's original words. For the L4 checksum with
 ``udp`` = 1, a checksum field of 0x0000 (no checksum sent) is left unchanged,
 and a computed 0x0000 is sent as 0xFFFF. The edit is skipped (header sent
-unedited, ``EDIT_SKIP``) when the core ended with ``timeout`` or ``fault``.
+unedited, ``EDIT_SKIP``, and ``EDIT_CUT`` clear) when the core ended with
+``timeout`` or ``fault``.
 
 Skipping headers that failed to parse (B1)
 ------------------------------------------
@@ -472,7 +503,8 @@ Bits     Name        Meaning
 31:0     ``data``    write data, or read data in a response
 =======  ==========  ======================================================
 
-A node takes a command with ``node`` equal to ``ring_node_id`` and
+A response keeps the command's ``op`` and ``addr``; its ``data`` is 0 for a
+write. A node takes a command with ``node`` equal to ``ring_node_id`` and
 ``resp`` = 0 while it has no command outstanding; it sends the response in
 place of the first flit that it would otherwise forward as invalid. A command
 that arrives while one is outstanding is forwarded unchanged, so it returns to
@@ -488,8 +520,8 @@ Address          Name         Acc   Contents
 0x0004           ``STATUS``   RO    [0] drained (no header in flight), [1] run
 0x0008           ``INFO``     RO    [7:0] N, [15:8] version: 0x01 in A0 and
                                     B0, 0x02 in B1
-0x000C           ``HDR_IN``   RO    headers accepted since reset
-0x0010           ``HDR_OUT``  RO    headers sent since reset
+0x000C           ``HDR_IN``   RO    headers accepted since the last ``clk`` reset
+0x0010           ``HDR_OUT``  RO    headers sent since the last ``clk`` reset
 0x1000-0x13FF    parse graph  RW    entry *e* at 0x1000 + 8 *e*: low word,
                                     then high word
 0x2000-0x23FF    edit prog.   RW    instruction *i* at 0x2000 + 8 *i*
@@ -497,6 +529,9 @@ Address          Name         Acc   Contents
 0x4400+0x800c    dmem *c*     RW    word *w* at + 4 *w*
 0x8000-0xFFFF    flow table   RW    entry *n* at 0x8000 + 16 *n*, word 0 first
 ===============  ===========  ====  =============================================
+
+Writes to the read-only registers are ignored and answered without ``err``.
+A write of ``CTRL`` changes both of its bits in the same cycle.
 
 Memory words wider than 32 bits are written in order: the low words go to a
 staging register and the write of the highest word stores the whole entry.
@@ -507,28 +542,53 @@ to unmapped addresses.
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous; each is synchronized in its own
-domain and its release takes effect within three cycles of that clock.
+``rst_n`` and ``ring_rst_n`` are asynchronous.
+
+=================  ========================================  ========================================
+Pin                Fall                                      Rise
+=================  ========================================  ========================================
+``rst_n``          clears the synchronizer at once; the      released through three flops: the
+                   engine takes the reset at the first or    engine is in reset at the first three
+                   second rising ``clk`` edge after the      rising ``clk`` edges at the
+                   fall, and ``in_tready`` and               synchronizer and runs from the fourth
+                   ``out_tvalid`` are low after the second   (the third to the fifth edge at the
+                                                             port, with the rise's phase)
+``ring_rst_n``     seen by the node at the fourth rising     seen by the node at the fourth rising
+                   ``ring_clk`` edge after the pin falls     ``ring_clk`` edge after the pin rises
+=================  ========================================  ========================================
+
+Edges of ``ring_clk`` are counted from the first rising edge after the pin
+changes. A change within a flop's setup time of that edge is seen one edge
+later. ``ring_rst_n`` must be low for at least four ``ring_clk`` cycles. A
+``clk`` reset of any length is seen, down to the clear's minimum pulse width
+(under 45 ps at the slow corner).
 
 * A reset of ``clk`` alone drops every header in flight, holds ``in_tready``
   and ``out_tvalid`` low and clears ``CTRL.run``. Memory contents are kept.
   The dispatcher and the packet buffer reset this engine's stream state with
   it: a header cut by the reset is abandoned on both sides, and both restart
-  at a first beat.
+  at a first beat. The reset reaches the registers between the first and the
+  second rising edge after the fall, so a beat taken or sent at those two
+  edges belongs to the header that the reset cuts and may be incomplete.
 * A reset of ``ring_clk`` alone clears the ring node. Traffic continues.
   While the node is in reset it takes no command and forwards every flit
   unchanged, so a command for it returns to its sender, which sends it
-  again. The node sees ``ring_rst_n`` four ring_clk cycles after the pin. A
-  command that it takes after ``ring_rst_n`` is released is answered, even
-  when the node sees that reset only afterwards. ``ring_rst_n`` must be low
-  for at least four ring_clk cycles; after a shorter pulse a response that
-  left the node in those cycles can still reach its sender.
+  again. A command that it takes after ``ring_rst_n`` is released is
+  answered, even when the node sees that reset only afterwards. After a
+  pulse shorter than four cycles a response that left the node in those
+  cycles can still reach its sender. A command that the node holds when it
+  sees the reset, but that has not reached the ``clk`` side, and a response
+  that waits for a free slot, get no response, and a write among them may
+  have been done.
 * While the ring side sees the ``clk`` domain in reset, the node answers every
   command for this engine with ``err``, including one that was outstanding
-  when the reset began. A ``clk`` reset of any length is seen: the ``clk``
-  side holds a reset request until the ring side acknowledges it. A ring reset
-  is passed to the ``clk`` side the same way, and a command in flight there is
-  completed and its response dropped.
+  when the reset began. A write answered so may already have been done, and
+  a command that the ``clk`` side completes at the first two rising edges
+  after the fall may still be answered with its data. The
+  ``clk`` side holds a reset request until the ring side acknowledges it, so
+  a short reset is seen there too. A ring reset is passed to the ``clk`` side
+  the same way, and a command in flight there is completed and its response
+  dropped.
 * No port accepts a transfer while the logic behind it is in reset.
 
 Requests that meet
