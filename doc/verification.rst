@@ -3,7 +3,7 @@ Verification plan
 
 The engine is verified as a black box, through its ports and the
 configuration ring, against the interface specification. One self-checking
-testbench, ``hpe_tb``, runs in Verilator as the sign-off tool runs it: six
+testbench, ``hpe_tb``, runs in Verilator as the sign-off tool runs it: nine
 runs selected by ``+test=``, each from the project's root, with the clock
 period from ``+period_ns``. A small second simulation in ``tests/num_cores``
 covers the core counts that the sign-off bench cannot set.
@@ -20,17 +20,32 @@ its neighbours and the reference model as scoreboard.
 * Dispatcher: an AXI4-Stream source that holds each beat until ``in_tready``,
   with idle cycles between beats where a case asks for them. At a ``clk``
   reset it abandons a header it has started and restarts at the next header's
-  first beat, as the specification requires of the neighbours.
+  first beat, as the specification requires of the neighbours. In
+  ``reset_edges`` it drives that beat from the first rising edge at which
+  ``rst_n`` is high, as AXI4-Stream allows, and elsewhere six cycles after
+  the fall at the earliest.
 * Ingress monitor: follows the acceptance rule cycle by cycle and fails on
   any ``in_tready`` that differs from it (slot starts, offsets 0 to 7,
   discarding, stopped, in reset). It builds each header as the engine keeps
   it, with its length, ``HDR_TRUNC`` and ``HDR_LONG``, and hands it to the
-  model in arrival order.
+  model in arrival order. Slot starts must fall four rising edges after a
+  release of ``rst_n``, or a whole number of slots later: the engine is held
+  in reset at the first three edges and its frame starts in the cycle after
+  them.
 * Egress monitor: each header must start exactly 192 cycles after its first
   beat came in, with as many beats as were kept, back to back, the right
   ``out_tkeep`` and ``out_tlast`` and one ``out_meta`` on every beat. Data
   bytes and ``out_meta`` are compared with the model. Every egress output
   must be zero while ``out_tvalid`` is low.
+* Reset watch: after ``rst_n`` falls while the engine runs, ``in_tready``
+  and ``out_tvalid`` must be low from the second rising edge (E2) until the
+  bench sets run again, so no beat of a header from before the reset can
+  follow, whether ``rst_n`` is still low or already high. In a zero-delay
+  simulation the engine takes the reset at the first rising edge after the
+  fall (E1). The specification allows the second edge for the delay of a
+  real reset path, but a unit that registered the reset again would take it
+  at E2 in simulation and after E2 in silicon, so the bench holds the
+  simulation to E1. Each port is reported once a reset, with the edge.
 * Ring master: commands with tags, and a free slot after every flit for the
   node's responses. A command that comes back unconsumed is sent again. Every
   command must get exactly one response within 300 ring cycles, a flit for
@@ -84,7 +99,10 @@ so the model leaves such a header open, as it does a program that reads
 ``CYCLE``. The normal program stays inside that bound (36 instructions and
 two requests). For headers the model leaves open, the bench checks only what
 it predicts itself and the case's own expectations. After a ``clk`` reset the
-model forgets every location that a header in flight may have written.
+model forgets every location that a header in flight may have written. A
+jump or taken branch to an address that is not a multiple of four faults
+before it writes its link, as RV32I's instruction-address-misaligned
+exception does, where the model used to leave the header open.
 
 Runs
 ----
@@ -156,6 +174,33 @@ Runs
        command is outstanding, six times: one response each, and the node
        and the engine work afterwards.
      - Resets; DR-15
+   * - ``reset_edges``
+     - ``rst_n`` against single ``clk`` edges, with one header a slot and
+       the minimal configuration, in four cases (``+case=NAME`` runs one).
+       ``short_pulse``: pulses of 154, 650 and 5 ps between two rising
+       edges, with headers in flight and a ring read outstanding at the
+       node, which must be answered with ``err``. ``first_beat``: ``rst_n``
+       low at one edge, two to four edges before a slot start, with a
+       four-beat header waiting, whose first beat is driven from the next
+       edge. ``output_release``: a four-beat header due to leave, with
+       ``rst_n`` low at one to four edges and released up to three beats
+       into the output. ``output_fall``: ``rst_n`` falls before the edge that
+       drives the first to fourth beat and stays low for 8 to 41 cycles.
+       After each reset ``CTRL`` and ``HDR_IN`` read 0, the reset watch
+       holds, and the waiting headers are taken after run is set and leave
+       right.
+     - Resets, slot grid; AXI4-Stream reset rules
+   * - ``jumps``
+     - On every core, ``JAL``, ``JALR`` after ``AUIPC`` and a taken ``BEQ``
+       to an address two bytes past a multiple of four: ``CORE_FAULT`` and
+       ``EDIT_SKIP``, the header unedited and the software bits zero,
+       although the program had set ``RES0``, which the edit program writes
+       over bytes 0 to 3, and ``OMETA``. The next header on the core shows
+       that ``ra`` kept its value and that the store after the jump did not
+       happen. A ``BNE`` that is not taken and a ``JALR`` whose target is
+       aligned once bit 0 is cleared do not fault. The run loads its own
+       small image, since every word costs a ring write on each core.
+     - Cores
 
 Programs run
 ------------
@@ -189,10 +234,19 @@ minimal configuration. It checks that every header leaves 192 cycles after
 it came in and that consecutive headers start ``floor`` or ``ceil(128/N)``
 cycles apart, 64 and 25.6 cycles per header over two frames (DR-07).
 
+The script also builds ``hpe_tb`` itself at ``NUM_CORES`` = 2 and runs
+``reset_edges`` and ``jumps``, the runs that do not assume four cores. The
+bench has a ``NUM_CORES`` parameter, but the sign-off tool allows no
+override of the engine's parameters in it, so the script compiles a copy
+whose engine instance takes the bench's value. That bench is built without
+C++ optimization: the build takes half a minute instead of three, and the
+two runs about 15 s. The whole script takes about 75 s from a clean folder.
+Slots of unequal length (N = 3 and 5) are outside what the bench models.
+
 Results
 -------
 
-All six runs pass in the sign-off tool's bench build (signoff run with
+All nine runs pass in the sign-off tool's bench build (signoff run with
 ``--only lock,design,bench``). ``ring_reset`` failed at first: a read sent in
 the first ring_clk cycle after a short ``ring_rst_n`` pulse was taken by the
 node before the node saw the reset, and was lost when it did. The node now
@@ -203,29 +257,90 @@ passes. The figures of the ``workload`` run:
 Figure                      Value
 ==========================  =========
 ``cycles_per_header``       32.00
-``cycles`` (whole run)      73,881
+``cycles`` (whole run)      73,869
 ==========================  =========
 
-The seven runs take about 30 s of simulation in the sign-off tool's build, at
-8 to 15 us of simulated time per second (10,000 to 18,000 ``clk`` cycles),
-and the build takes about three minutes. About a third of the simulation
-time goes into the extractor's field shifter. The runs reach 99.0% of the
-RTL's lines and 98.4% of its branches (sign-off coverage check, in CI since
-RTL freeze). All seven runs pass on the synthesized and the routed netlist,
-from three random starts and from all ones (sign-off ``gatesim`` on the
-build of commit 76336c1). With the
-``programs`` run the bench catches 27 of 30 mutants and 19 of 20 in control
-logic. Of the survivors of the first draw, two cannot show at the ports
-(``next_cut`` on a walk that ends before the take, and a skipped header's
-unused read of edit instruction 0), and two in the flow-table arbiter need
-requests that reach one bank in the same cycle, which the bench does not
-aim for.
+In release 1.2 the whole run took 73,881 cycles. The mended reset starts
+the frame one edge earlier, and the run now ends 12 cycles sooner.
+
+The runs ``reset_edges`` and ``jumps`` were written for two faults of
+release 1.2's RTL that show at the ports. Its reset synchronizer sampled
+``rst_n`` like data, so a pulse between two rising edges went unseen, and a
+longer one reached the engine at the third edge after the fall, and the
+units that registered it again at the fourth. Its cores went on after a
+jump two bytes past a multiple of four and fetched the next word. On that
+RTL (and on B1's, which had the same faults) every case fails, with these
+first failures of its own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - First failure on release 1.2's RTL
+   * - ``short_pulse``
+     - ``in_tready`` high at E18, the next slot of the old frame, where run
+       must be cleared; the headers in flight still leave, and the
+       outstanding read is answered with data and no ``err``
+   * - ``first_beat``
+     - ``in_tready`` high at E3 and E4 (0, 1, 1, 0, 0 from E2): the first
+       beat is taken, then dropped by the late reset, and the header never
+       leaves
+   * - ``output_release``
+     - ``in_tready`` and ``out_tvalid`` high at E3 after a one-edge pulse
+       released just before the first beat, and beats of the cut header up
+       to E5; every round fails
+   * - ``output_fall``
+     - ``in_tready`` and ``out_tvalid`` high at E2 with ``rst_n`` low, and
+       ``out_tvalid`` up to E5; every round fails on ``out_tvalid``
+   * - ``jumps``
+     - ``JAL`` leaves the header edited, with ``OMETA`` and without
+       ``CORE_FAULT``, and the next header reads ``ra`` and the stored word
+       as the link (0x20)
+
+Every run fails there on the frame start as well, since slot starts fell
+five edges after a release of ``rst_n``. The model had to change with the
+``jumps`` run: before, it left the 24 headers of the faulting jumps and
+those after them open, which the run counts as a failure. With the RTL
+mended, all nine runs pass at N = 4, ``reset_edges`` and ``jumps`` pass at
+N = 2 (``make num-cores``), and B1's runs pass on its patched copies.
+
+The seven runs of release 1.2 took about 30 s of simulation in the sign-off
+tool's build, at 8 to 15 us of simulated time per second (10,000 to 18,000
+``clk`` cycles), and the build takes about three minutes. On the machine of
+the latest measurement the nine runs take 11.7 to 15.0 s over four builds,
+with the machine's load, and in one of them:
+
+===============  =======
+Run              Seconds
+===============  =======
+``workload``     2.34
+``errors``       2.87
+``clk_reset``    0.16
+``ring_reset``   0.26
+``reset_read``   0.25
+``short_reset``  0.23
+``programs``     4.98
+``reset_edges``  0.61
+``jumps``        1.26
+Total            12.95
+===============  =======
+
+The new runs add about a seventh to the old seven, so ``design.json``
+claims 35 s, scaled from the earlier 30 s. With the mended RTL the nine
+runs reach 98.97% of the RTL's lines (1,728 of 1,746) and 98.39% of its
+branches (672 of 683) in sign-off's coverage check, and catch 27 of 30
+mutants and 19 of 20 in control logic in its mutants check. That draw's
+survivors are ``next_cut``, a core's pipeline clock-gate enable stuck at
+1, the modifier's ``config_req`` kept out of reset, and an arbiter term of
+a flow-table bank. About a third of the simulation time goes into the
+extractor's field shifter.
 
 Second revision
 ---------------
 
 B0 has the same RTL, so the bench, coverage and mutants are the same. Its
-netlist runs the seven bench runs in sign-off's ``gatesim`` check of the
+netlist runs the nine bench runs in sign-off's ``gatesim`` check of the
 ``hpe_b0`` configuration, is proved equal to the RTL by sign-off's ``equiv``
 and by the equivalence checker (``make equivalence-b0``), and its scan
 chains are flushed by the scan shift simulation (``make scan-shift
@@ -245,12 +360,21 @@ cut) among good headers with the bit at 1, the bit written between headers
 and while headers are in flight (each header checked against the value
 that it took), and a ``clk`` reset that clears it. Sign-off's ``bench``,
 ``coverage``, ``mutants`` and ``gatesim`` checks of the ``hpe_b1``
-configuration run the eight runs on B1's copies and netlist. ``make
+configuration run the ten runs on B1's copies and netlist. ``make
 b1-cases-on-a0`` runs each case on the first revision's RTL with
 ``+version=1`` and requires every one to fail (``runs/b1.rst`` lists the
 failures). B1's netlist is proved equal to its patched RTL by sign-off's
 ``equiv`` and ``rtl`` and by ``make equivalence-b1``, and its chains flush
 (``make scan-shift NETLIST=build/hpe/b1/hpe.v``).
+
+The bench patch keeps these differences on the bench with ``reset_edges``
+and ``jumps``, which run on B1's copies as they do on A0. On B1's RTL
+before the reset and jump mends every case of the two runs failed as on
+A0's, and after them all ten runs pass in the sign-off tool's bench build
+(14.1 to 15.7 s of simulation), as ``eco/hpe_b1_design.json`` lists
+them. The two runs also pass on
+B1's copies at N = 2, with the bench's engine instance changed as in
+``tests/num_cores/run.sh``, which itself builds A0 only.
 
 Not checked
 -----------
@@ -274,7 +398,16 @@ Not checked
   ``CYCLE`` (the late waiter and the holders of modes 10 and 11) and the
   headers after them, since the model forgets the flow table when it loses
   track of a program.
-* A ``clk`` reset pulse shorter than one ``clk`` period.
+* The reset watch takes the edges of a zero-delay simulation, with the
+  engine in reset from E1. The further edge that the specification allows a
+  real reset path is not exercised, and a design that needed it in
+  simulation would fail the bench.
+* After a short ``clk`` reset pulse the bench checks ``err`` on a read that
+  was outstanding at the node, not how long the node goes on answering
+  ``err``. The pulse comes two ring_clk cycles after the read was sent,
+  long before its response is due, and not in the two ``clk`` edges in
+  which the specification lets a read that the ``clk`` side completes keep
+  its data.
 * The core's timing: the bench does not measure the hold time from grant to
   release, only that one flow at full rate loses no update. Whether a
   waiter really waited in the hand-off cases depends on the core's speed and

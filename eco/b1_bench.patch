@@ -129,7 +129,7 @@
        packets = 0;
        headers_in = 0;
        serial += num_cores;
-@@ -1194,7 +1249,12 @@
+@@ -1193,7 +1248,12 @@
        logic [55:0] software;
        bit          edit_cut;
        bit          applied;
@@ -142,7 +142,7 @@
        fetch = 0;
        pc = 0;
        ended = 0;
-@@ -1318,6 +1378,31 @@
+@@ -1317,6 +1377,31 @@
        result.out_meta[FLAG_EDIT_SKIP] = ending != ENDED_DONE || edit_cut;
        result.pkt_status = packet_status();
        if (!applied) result.data = header.data;
@@ -176,7 +176,7 @@
      local function void apply(edit_set_t sets[$], int ip_at, bit ip_at_known, int l4_at, bit l4_at_known, bit l4_udp);
 --- a/tb/hpe_tb.sv
 +++ b/tb/hpe_tb.sv
-@@ -26,6 +26,8 @@
+@@ -27,6 +27,8 @@
  
    // PLUSARGS
    string  test = "workload";
@@ -185,7 +185,7 @@
    real    period_ns = 0.833;
    int     seed = 1;
    int     node = 9;
-@@ -406,6 +408,103 @@
+@@ -418,6 +420,103 @@
    byte unsigned out_bytes[128];
    logic [63:0]  out_meta_first;
  
@@ -289,7 +289,7 @@
    function void check_header(tb_expect e);
      hpe_result    r;
      tb_item       item;
-@@ -417,6 +516,7 @@
+@@ -429,6 +528,7 @@
      item = e.item;
      name = item != null ? $sformatf("%s (id %0d, k %0d)", item.name, item.id, e.number) : $sformatf("header k %0d", e.number);
      checked++;
@@ -297,7 +297,7 @@
  
      // reference model
      if (r.undetermined) begin
-@@ -449,6 +549,12 @@
+@@ -461,6 +561,12 @@
          end
        end
      end
@@ -310,7 +310,7 @@
  
      // the bench's own prediction of the normal program
      p = item.packet;
-@@ -560,6 +666,8 @@
+@@ -600,6 +706,8 @@
        reset_event = 0;
        reset_fall = cycle;
        model.clk_reset(expect_queue.size() + (out_expect != null ? 1 : 0));
@@ -319,7 +319,7 @@
        foreach (expect_queue[i]) forget_flow(expect_queue[i].item);
        if (out_expect != null) forget_flow(out_expect.item);
        if (in_state == IN_OPEN) forget_flow(in_item);
-@@ -603,8 +711,20 @@
+@@ -645,8 +753,20 @@
      logic [31:0] rdata;
      bit lost;
      bit refused;
@@ -340,7 +340,7 @@
      if (lost) begin
        fail($sformatf("write of %h to %h lost", data, addr));
        return;
-@@ -639,13 +759,17 @@
+@@ -681,13 +801,17 @@
      else if (!err && ((data ^ want) & known) != 0) fail($sformatf("read of %h: %h, expected %h", addr, data, want));
    endtask
  
@@ -359,7 +359,7 @@
          return;
        end
      end
-@@ -654,10 +778,14 @@
+@@ -696,10 +820,14 @@
  
    task automatic set_run(input bit run);
      run_state = -1;
@@ -375,7 +375,7 @@
    task automatic stop_and_drain();
      logic [31:0] data;
      bit err;
-@@ -1394,7 +1522,7 @@
+@@ -1436,7 +1564,7 @@
        tag = ring.issue(2'd0, round % 2 ? INFO : CTRL, 32'h0);
        ring.collect(tag, data, err, lost);
        if (lost) fail("read in the first ring_clk cycle after the clk reset lost");
@@ -384,7 +384,7 @@
          fail($sformatf("read right after the clk reset gives %h", data));
        else note($sformatf("read right after the clk reset: err %b", err));
        wait_ready();
-@@ -1446,6 +1574,376 @@
+@@ -1656,6 +1784,376 @@
      read_check(HDR_OUT, data);
    endtask
  
@@ -761,10 +761,10 @@
    // OWN PROGRAMS
    // Byte 0 of a header picks its walk in the bench's own parse graph: 0 to 3 a
    // 17-bit length field shifted by that much, then a word into x2; 4 no field;
-@@ -1817,10 +2315,13 @@
-     void'($value$plusargs("period_ns=%f", period_ns));
+@@ -2141,10 +2639,13 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("limit_ns=%d", limit_ns));
+     void'($value$plusargs("case=%s", case_name));
 +    void'($value$plusargs("version=%d", version));
 +    void'($value$plusargs("case=%s", skip_case));
      if (!$value$plusargs("node=%d", node)) node = 9 + test.len() % 17;
@@ -775,10 +775,10 @@
      for (int i = 0; i < 2048; i++) begin
        shadow_known[i] = 0;
        shadow[i] = '0;
-@@ -1844,6 +2345,7 @@
-       "reset_read":    test_reset_read();
-       "short_reset":   test_short_reset();
+@@ -2170,6 +2671,7 @@
        "programs":      test_programs();
+       "reset_edges":   test_reset_edges();
+       "jumps":         test_jumps();
 +      "skip_parse":    test_skip_parse();
        default:         fail($sformatf("no test %s", test));
      endcase

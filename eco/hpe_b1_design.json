@@ -73,7 +73,7 @@
       "tests/cases/edit_program.hex"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 32,
+    "seconds": 35,
     "plusargs": [
       "+test=workload",
       "+test=errors",
@@ -82,6 +82,8 @@
       "+test=reset_read",
       "+test=short_reset",
       "+test=programs",
+      "+test=reset_edges",
+      "+test=jumps",
       "+test=skip_parse"
     ]
   },
