@@ -187,9 +187,14 @@ Clocks, resets and modes
   is asynchronous to it. The only crossing is the ring bridge: a four-phase
   handshake through two-flop synchronizers with the payload held stable,
   plus a reset request held in each domain until the other acknowledges it.
-* ``rst_n`` and ``ring_rst_n`` are synchronized in their own domains and used
-  as synchronous resets, re-registered once in each unit. ASAP7 has no scan
-  flop with an asynchronous reset. Only control state is reset.
+* ``rst_n`` clears the three flops of its synchronizer directly, so the
+  engine's reset rises at once and a pulse between two edges is still seen.
+  It falls at the third edge after ``rst_n`` rises, and every unit takes it
+  as a synchronous reset without a register of its own, so all units enter
+  and leave reset together. ``ring_rst_n`` is sampled by a two-flop
+  synchronizer and one more flop. ASAP7 has no scan flop with an
+  asynchronous reset: the three flops with a clear are the only flops
+  outside the scan chains. Only control state is reset.
 * Modes: ``func``, and ``shift`` with ``scan_en`` = 1 and both clocks at
   10 ns. Eight chains: chain 7 holds the ring_clk flops, chains 0 to 6 the
   clk flops, so no chain mixes clocks and no lockup latch is needed. No chain
@@ -220,7 +225,9 @@ Floorplan
 
 The outline is a 1.3:1 rectangle, longer east to west, sized so that
 standard cells, taps and macros fill 60% of the core. The RTL was frozen at
-commit 0492fa8. Its netlist, with every flop counted as the scan flop that
+commit 0492fa8, and the outline stays as it was then fixed through release
+1.3's repair of the RTL (commit 04aed6e). Its netlist, with every flop
+counted as the scan flop that
 replaces it, has 16,941 um2 of standard cells and 16,323 um2 of macros.
 With the taps, 60% gives a core of 269.136 by 207.36 um (55,808 um2), in
 whole sites and in whole steps of both the row height and the memories' M4
@@ -276,7 +283,10 @@ Size
 The plan started from an estimate of about 80,000 cells at ``NUM_CORES`` =
 4. The frozen RTL synthesizes to 89,892 cells (14,679 um2), and the routed
 first revision of release 1.1 holds 123,441 (19,692 um2), taps and fill
-apart. The table is ``make cell-classes`` on the build of commit 813149a;
+apart. Release 1.3's repaired RTL synthesizes to 89,419 cells (14,644 um2)
+and its routed first revision holds 123,654 (19,789 um2), spares included
+(build of commit 11f7904). The table is ``make cell-classes`` on the build
+of commit 813149a;
 release 1.0 (fb428bc) is given beside it. Release 1.0 synthesized to
 91,281 cells, with a clock gate for about every seven registers of an
 enable (2,469 gates).
