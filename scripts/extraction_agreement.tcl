@@ -87,7 +87,15 @@ proc load {spef how} {
 
 # ENDS
 # The end of the worst hold path through each added cell, and that end's own
-# worst hold slack at FF
+# worst hold slack at FF. An end is a register pin or an output port.
+proc end_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] > 0} {
+    return $pins
+  }
+  return [get_ports $name]
+}
+
 load $own $style
 set ends {}
 foreach inst $added {
@@ -104,7 +112,7 @@ foreach inst $added {
     continue
   }
   set end [get_full_name [get_property [lindex $paths 0] endpoint]]
-  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast] 0]
+  set path [lindex [find_timing_paths -path_delay min -to [end_object $end] -scenes fast] 0]
   dict set ends $end [get_property $path slack]
 }
 
@@ -114,7 +122,7 @@ set worst_end ""
 set channel [open $out w]
 puts $channel "end\town_ps\treference_ps\tdifference_ps"
 dict for {end slack} $ends {
-  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast] 0]
+  set path [lindex [find_timing_paths -path_delay min -to [end_object $end] -scenes fast] 0]
   set other [get_property $path slack]
   set difference [expr {$slack - $other}]
   puts $channel [format "%s\t%.2f\t%.2f\t%.2f" $end $slack $other $difference]
