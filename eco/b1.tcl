@@ -432,6 +432,22 @@ proc b1_wire_layers {net} {
   }
   return [lsort -unique $layers]
 }
+# A pin with an M2 shape (a scan flop's SI, for one) can be reached at
+# several points along it. Its held via is hidden from the branch, which
+# then reaches the pin at another point, and the two via stacks stand
+# closer than the cut spacing (a V3 fault in release 1.3's first B1). Such
+# pins anchor no branch.
+proc b1_pin_on_m2 {iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set top_metal [string range [lindex [split $b1_signal_layers -] 1] 1 end]
 set reroute {}
 set branches {}
@@ -466,9 +482,9 @@ dict for {name change} $touched {
   set sy [expr {$sy / [llength $pins]}]
   set anchor ""
   set best 1e30
-  set existing [lmap iterm [$net getITerms] { b1_pin_name $iterm }]
-  foreach pin $existing {
-    if {$pin in $pins} {
+  foreach iterm [$net getITerms] {
+    set pin [b1_pin_name $iterm]
+    if {$pin in $pins || [b1_pin_on_m2 $iterm]} {
       continue
     }
     lassign [b1_location [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]] x y

@@ -308,7 +308,10 @@ def splice(patched, scratch_routed, branches_path, final):
             # A via that the net has already at the same point (the one on
             # the anchor pin, left out of the scratch layout) is not drawn
             # twice: two cuts in one place read as a cut short.
-            held = {" ".join(part.split()) for part in re.split(r"\bNEW\b", body.partition("+ ROUTED")[2])}
+            # The held wiring's last part ends with the net's ';', which is
+            # not part of the shape.
+            held_wiring = body[:-1].rstrip().partition("+ ROUTED")[2]
+            held = {" ".join(part.split()) for part in re.split(r"\bNEW\b", held_wiring)}
             parts = [" ".join(part.split()) for part in re.split(r"\bNEW\b", branch)]
             kept = [part for part in parts if not (part in held and not part.endswith(")"))]
             doubled += len(parts) - len(kept)
