@@ -6,7 +6,8 @@ vias alone on the spares of the first revision (``spares.rst``): the
 ``CTRL.SKIP_PARSE_ERR`` bit and version 0x02 in ``INFO``, as the interface
 specification gives them ("Skipping headers that failed to parse (B1)").
 It keeps B0's limits: 10 ps of hold uncertainty and 100 ps of maximum
-transition.
+transition. This record is of release 1.2 (commit 6c94329). Release 1.3
+made the same change on its new layout (``release_1_3.rst``).
 
 The change
 ----------

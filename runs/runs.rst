@@ -504,3 +504,113 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,397
      - ``signoff_1_2.rst``
+   * - Release 1.3, A0 from the repaired RTL, synthesis to routing with release 1.2's flow
+     - 11f7904
+     - routing
+     - +27.3
+     - 0.0
+     - +3.7
+     - 
+     - 0
+     - 36,112
+     - ``release_1_3.rst``
+   * - Release 1.3, B0's order on it: 86 cells added, 170 nets routed again
+     - 11f7904
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 0
+     - 
+     - ``release_1_3.rst``
+   * - Release 1.3, B1 with release 1.2's clusters on the new nets (rejected: 5 nets over 100 ps)
+     - scratch map on 11f7904
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 10 (scratch layout)
+     - 
+     - ``release_1_3.rst``
+   * - Release 1.3, B1 with the read gates decoding the registers' outputs (rejected: 67 nets routed again against 60)
+     - scratch map on 11f7904
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - Release 1.3, B1 with 60 nets (rejected: an M1-M2 via past its pin removed, ``make m1-vias``)
+     - scratch map on 11f7904
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - Release 1.3, B1 as first built: 33 spares, 59 nets routed again, masks M2 to M6 and V1 to V5
+     - 11f7904
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - Whole sign-off run of A0 with ``--record`` on a clean checkout: SIGNOFF PASS, 28 checks
+     - e768eae
+     - sign-off
+     - +33.6
+     - 0.0
+     - +4.3
+     - 
+     - 0
+     - 36,112
+     - ``release_1_3.rst``
+   * - Whole sign-off run of B0 with ``--record`` on the same checkout: SIGNOFF PASS, 29 checks, 86 cells added
+     - e768eae
+     - sign-off
+     - +33.6
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,118
+     - ``release_1_3.rst``
+   * - Whole sign-off run of B1 with ``--record`` on the same checkout: SIGNOFF FAIL, 27 checks passed, ``routing`` failed on 3 V1 cut shorts and 1 V3 cut spacing fault at branch anchors, ``frozen`` open
+     - e768eae
+     - sign-off
+     - +33.6
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 4 (sign-off's router check)
+     - 36,118
+     - ``release_1_3.rst``
+   * - B1's order with the splice and anchor fix: 59 nets routed again, 5 doubled vias left out
+     - 4d3dfcf
+     - change order
+     - +33.2
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 
+     - 
+     - ``release_1_3.rst``
+   * - Whole sign-off run of B1 with ``--record`` on the same checkout at 4d3dfcf: SIGNOFF OPEN, 28 checks passed, ``frozen`` open on ``layer/M1`` (a ``tool:`` row)
+     - 4d3dfcf
+     - sign-off
+     - +33.6
+     - 0.0
+     - +5.2 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,118
+     - ``release_1_3.rst``
