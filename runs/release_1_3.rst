@@ -367,6 +367,35 @@ budgets):
      - +4,769.1 / +41.1 ps
      - +4,769.1 / +41.1 ps
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` on a fresh clone
+of commit f7b2221 (4d3dfcf with this release's records), with an empty
+HOME and its build linked to a folder of its own, built the three
+revisions and ran the three release runs and the 17 own scripts in 4 h 13
+min::
+
+  hpe: SIGNOFF PASS hpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults (4474 s)
+  hpe_b0: SIGNOFF PASS hpe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults (4227 s)
+  hpe_b1: SIGNOFF FAIL hpe_b1 (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults (4911 s)
+
+  PASS  record       19 of 19 items passed, 0 s     (A0)
+  PASS  record       20 of 20 items passed, 0 s     (B0)
+  PASS  record       19 of 19 items passed, 0 s     (B1)
+  FAIL  frozen       8 of 9 items passed, 752 s     (B1)
+        fail layer/M1: 59 changes: _011178_ (VIA12 new at 216.513 36.531), _011184_ (VIA12 new at 216.297 36.567), ... [open: tool: ...]
+
+The ``record`` check matched every figure of ``signoff.csv`` in all three
+runs, so the fresh build reproduced the recorded one. A release run
+accepts no open item, so B1's ``frozen`` item, which the whole run with
+``--record`` left open on its ``tool:`` row, fails here. It was also run
+alone on this build (``--only frozen``) before the release run, with the
+same 59 changes. All 17 own scripts passed, with the figures above (the
+extraction agreement 0.00 ps for B0 and B1, and -7.93 ps at
+``out_meta[13]`` with the router's own extraction, which fails as it
+must). Release 1.3 is signed off for A0 and B0 and not for B1.
+
 Not run or not checked
 ----------------------
 
@@ -377,4 +406,5 @@ Not run or not checked
   only.
 * B1's masks: M2 to M6 and V1 to V5 change, against M2 to M4 and V1 to V3
   in 1.2.
-* No release run (``--release``) of 1.3 is recorded.
+* B1's release run fails on ``frozen`` (``layer/M1``), the ``tool:`` row,
+  so B1 of release 1.3 is not signed off.

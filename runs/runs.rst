@@ -614,3 +614,33 @@ static drop, and DRC and LVS, which see each memory as an empty cell.
      - 0
      - 36,118
      - ``release_1_3.rst``
+   * - Release run (``--release``) of A0 on a clean checkout: SIGNOFF PASS, 29 checks, 19 of 19 recorded figures matched
+     - f7b2221
+     - sign-off
+     - +33.6
+     - 0.0
+     - +4.3
+     - 
+     - 0
+     - 36,112
+     - ``release_1_3.rst``
+   * - Release run of B0 on the same checkout: SIGNOFF PASS, 30 checks, 20 of 20 recorded figures matched
+     - f7b2221
+     - sign-off
+     - +33.6
+     - 0.0
+     - +5.1 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,118
+     - ``release_1_3.rst``
+   * - Release run of B1 on the same checkout: SIGNOFF FAIL, 29 checks passed, ``frozen`` failed on ``layer/M1`` (the ``tool:`` row), 19 of 19 recorded figures matched
+     - f7b2221
+     - sign-off
+     - +33.6
+     - 0.0
+     - +5.2 (10 ps uncertainty)
+     - 
+     - 0
+     - 36,118
+     - ``release_1_3.rst``

@@ -26,8 +26,10 @@ as in 1.2. Its one open item is sign-off's `frozen` item `layer/M1`,
 which counts every M1-M2 via as an M1 change, so no metal-only change on
 this kit, whose cell pins are on M1, can pass it. The M1 mask is
 unchanged, which `make m1-vias` checks in its place (`signoff/pending`, a
-`tool:` row). No release run (`--release`) of 1.3 is recorded, so
-release 1.3 is not yet signed off.
+`tool:` row). The release runs (`--release`) on a clean checkout of
+f7b2221 give SIGNOFF PASS for A0 and B0, every recorded figure matched, so
+release 1.3 is signed off for A0 and B0. B1's release run fails on that
+one item, since a release run accepts no open item.
 
 Releases 1.0 and 1.1 are signed off for A0 and B0, and release 1.2 for A0
 and B0 but not for B1 (see Releases). Each carries the two faults above.
@@ -88,9 +90,9 @@ Closed:
   clock tree, the scan order, the spares and the change orders have
   changed. B1's RTL and bench differences are patches in `eco/` that make
   applies to copies (`eco/b1_rtl.patch`, `eco/b1_bench.patch`).
-- Releases 1.0 and 1.1 are signed off for A0 and B0, and release 1.2 for
-  A0 and B0 (`runs/signoff_release.rst`, `runs/signoff_1_1.rst`,
-  `runs/signoff_1_2.rst`).
+- Releases 1.0 and 1.1 are signed off for A0 and B0, and releases 1.2 and
+  1.3 for A0 and B0 (`runs/signoff_release.rst`, `runs/signoff_1_1.rst`,
+  `runs/signoff_1_2.rst`, `runs/release_1_3.rst`).
 - Release 1.3's whole runs with `--record` on a clean checkout of e768eae
   (`runs/release_1_3.rst`): A0 gives SIGNOFF PASS with 28 checks, B0 with
   29 (86 cells added against 2,500). Every target of 1.2 that was met still
@@ -122,6 +124,8 @@ Open:
   of its net, so the M1 mask is B0's; `make m1-vias` stands in for the
   item and passes. The item stands in `signoff/pending` with a reason that
   starts with `tool:`, so B1 can't pass a release run while it stands.
+  Release 1.3's release run of B1 failed on it alone, with 29 checks
+  passed and every recorded figure matched.
 - The latest register clock is 388.4 ps at SS against 330 (339.5 ps in
   1.2, 375 ps in 1.1). The tree builder balances every branch against its
   deepest gated one, and it built a deeper tree for the repaired netlist
@@ -135,7 +139,6 @@ Open:
   arcs out. It was timed once outside the flow, with the clear arcs on: 725 ps
   against 810 ps at SS on B0 (`runs/release_1_3.rst`). The bench checks
   the edges at which the reset lands only in zero-delay simulation.
-- No release run (`--release`) of 1.3 is recorded.
 - There is one level, so no flat timing across levels is run.
 - Sign-off's `rtl` check leaves some of its compare points
   (`u_ingress.rec_len` and others) to 20,000 random cycles in each
@@ -211,9 +214,9 @@ figures stand in `runs/signoff.csv`:
 
 | Configuration | Recorded run (`--record`) | Release run (`--release`) |
 |---|---|---|
-| `hpe` (A0) | whole run on a clean checkout of e768eae: SIGNOFF PASS, 28 passed (2,082 s) | not recorded |
-| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,244 s) | not recorded |
-| `hpe_b1` (B1) | whole run on the same checkout: SIGNOFF OPEN, 28 passed, open: `frozen` (`layer/M1`, a `tool:` row), with the order of 4d3dfcf; the first run, with the order of e768eae, failed `routing` on four cut faults at the order's anchors (2,577 s) | not run: it can't pass while the item stands open |
+| `hpe` (A0) | whole run on a clean checkout of e768eae: SIGNOFF PASS, 28 passed (2,082 s) | SIGNOFF PASS, 29 checks passed (4,474 s) |
+| `hpe_b0` (B0) | whole run on the same checkout: SIGNOFF PASS, 29 passed (2,244 s) | SIGNOFF PASS, 30 checks passed (4,227 s) |
+| `hpe_b1` (B1) | whole run on the same checkout: SIGNOFF OPEN, 28 passed, open: `frozen` (`layer/M1`, a `tool:` row), with the order of 4d3dfcf; the first run, with the order of e768eae, failed `routing` on four cut faults at the order's anchors (2,577 s) | SIGNOFF FAIL, 29 passed, failed: `frozen` (`layer/M1`, the same `tool:` row, which a release run does not accept) (4,911 s) |
 
 The recorded runs come from one `make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=12`, which built the three revisions and ran the three whole
@@ -221,6 +224,13 @@ runs and the own scripts in 2 h 07 min. B1's whole run and its own
 scripts were then run again on the same checkout at 4d3dfcf, after the
 order's fix, and the extraction-agreement scripts after theirs (63a3438).
 All 17 own scripts passed on the final build.
+
+The release runs come from one `make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12` on a clean checkout of f7b2221 (4d3dfcf with its records),
+with an empty HOME, which built the three revisions and ran the three
+release runs and the own scripts in 4 h 13 min. Each `record` check matched
+every recorded figure (19 for A0, 20 for B0, 19 for B1). All 17 own
+scripts passed, and the script's one failing count is B1's verdict.
 
 Chip integration takes the views of any revision of any release as
 `doc/integration.rst` describes; the top's clock tree must be balanced to
