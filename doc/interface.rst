@@ -287,20 +287,24 @@ and runs until it executes ``ECALL`` or reaches the deadline.
 
 The pipeline issues one instruction per cycle. These cost more:
 
-=============================================  ==============================
-Case                                           Cycles
-=============================================  ==============================
-Load, result used by the next instruction      2 more (1 more for the one
-                                               after it)
-Byte or halfword load                          1 more than a word load
-Load or store up to three instructions after   until the store leaves the
-a byte or halfword store                       memory stages (up to 3 more)
-Taken branch, ``JALR``                         3 more
-``JAL``                                        2 more
-Flow-table ``READ`` or ``LREAD``, uncontended  ``done`` 7 cycles after the
-                                               ``FT_CMD`` store leaves the
-                                               memory stage
-=============================================  ==============================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - Load, result used by the next instruction
+     - 2 more (1 more for the one after it)
+   * - Byte or halfword load, result used by one of the next three
+       instructions
+     - 1 more than a word load
+   * - Load or store up to three instructions after a byte or halfword store
+     - until the store leaves the memory stages (up to 3 more)
+   * - Taken branch, ``JALR``
+     - 3 more
+   * - ``JAL``
+     - 2 more
+   * - Flow-table ``READ`` or ``LREAD``, uncontended
+     - ``done`` 7 cycles after the ``FT_CMD`` store leaves the memory stage
 
 MMIO registers (word access only, offsets from 0x1000):
 

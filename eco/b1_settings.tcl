@@ -1,11 +1,12 @@
 # ROUTE AND REPAIR
-# The change is routed on M2 to M4 alone, so that it changes the masks of
-# M2 to M4 and V1 to V3, and no others (its M1-M2 vias land inside the
-# cells' M1 pins). With a spare buffer at least every 60 um on the long
-# connection, its ends' slack on M2 to M4 came within 2 ps of that on M2 to
-# M6 or M2 to M5, which change four or two masks more. At 70 um the
-# engine's 135 um from the configuration registers to the modifier take two
-# buffers, not three, and one net less.
+# The change's new wires are routed on M2 to M4 alone, to keep the changed
+# masks few (its M1-M2 vias land inside the cells' M1 pins). A net routed
+# again whole also loses its old wires, which can lie higher, so on this
+# layout the change draws on M2 to M6 and V1 to V5. With a spare buffer at
+# least every 60 um on the long connection, its ends' slack with new wires
+# on M2 to M4 came within 2 ps of that with new wires on M2 to M6 or M2 to
+# M5. At 70 um the engine's 135 um from the configuration registers to the
+# modifier take two buffers, not three, and one net less.
 set b1_signal_layers M2-M4
 set b1_buffer_reach 70 ;# um from a driver to a load before a spare buffer
 set b1_hold_margin 5 ;# ps past the 10 ps uncertainty, at FF
