@@ -396,6 +396,32 @@ extraction agreement 0.00 ps for B0 and B1, and -7.93 ps at
 ``out_meta[13]`` with the router's own extraction, which fails as it
 must). Release 1.3 is signed off for A0 and B0 and not for B1.
 
+Byte and halfword load cost
+---------------------------
+
+The interface specification's row for byte and halfword loads said only "1
+more than a word load". The core stalls a consumer of a byte or halfword
+load one stage longer than a consumer of a word load, because the value is
+aligned in W and is read through the register file after it. The row now
+gives the case. The costs were measured on the RTL of this release (A0,
+with 4 and with 2 cores, the same figures) with a copy of the testbench
+that was not kept: each sequence ran on every core between two loads of
+``CYCLE``, followed by four ``NOP``, and the count is over one cycle an
+instruction.
+
+============================================  ==============  ======
+Load at 0x40 to 0x43                          Byte or half    Word
+============================================  ==============  ======
+Result not used (``lb``, ``lw``)              0               0
+Used by the next instruction (``lhu``)        3               2
+Used by the second after it (``lbu``)         2               1
+Used by the third after it (``lbu``)          1               0
+Used by the fourth after it (``lh``)          0               0
+============================================  ==============  ======
+
+B1's patch does not touch the core, so the same costs hold there. B1 was
+not simulated for this.
+
 Not run or not checked
 ----------------------
 
